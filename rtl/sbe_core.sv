@@ -751,13 +751,11 @@ module sbe_core #(
         .result      (bist_result)
     );
 
-    localparam int COLLAR_DEPTH [0:8] = '{1024, 1024, 64, 64, 1024, 1024, 1024, 1024, 1024};
-    localparam int COLLAR_WIDTH [0:8] = '{64, 64, 64, 64, 64, 64, 64, 32, 32};
-
+    // Collars 0 to 8 serve FB0, FB1, LB0, LB1, CAL0, CAL1, CAL2, OB0 and OB1
     for (genvar index = 0; index < 9; index++) begin : g_collar
         bist_collar #(
-            .DEPTH (COLLAR_DEPTH[index]),
-            .WIDTH (COLLAR_WIDTH[index])
+            .DEPTH ((index == 2 || index == 3) ? 64 : 1024),
+            .WIDTH ((index >= 7) ? 32 : 64)
         ) u_collar (
             .clk        (bist_clk),
             .rst_n      (core_rst_n),

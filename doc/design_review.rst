@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan. Each row below is a fault they showed with a concrete case, and the plan was fixed
+for each. Rows S1 to S4 come from a second reading of the plan against the requirements.
+The last column names the bench run (``+test=...``) or flow step that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The master raises ``spi_cs_n`` 20 ns after a write's last bit, before the ``clk``
+       side has synchronized the request. The SPI logic is reset and the write is lost or
+       lands as zero at address 0.
+     - high
+     - The access is copied on its last bit into a holding register that only ``rst_n``
+       resets, and a request toggle is synchronized into ``clk``. Only the bit counter and
+       shift register follow ``spi_cs_n``.
+     - ``test=spi``: every write ends with ``spi_cs_n`` rising right after the last bit
+       at 25 MHz and is read back.
+   * - R2
+     - Calibration is loaded before frames flow. Upload waited for the free cycle of a
+       slot, but the gated pipeline ran no slots, so words were lost.
+     - high
+     - Upload uses any cycle in which the SRAMs are not fetched. The pipeline clock gate
+       opens for a pending calibration access, and no SRAM clock is gated.
+     - ``test=upload``: upload and read-back with no frames, and an upload during a frame.
+   * - R3
+     - BIST started in the gap between frames while framing still wrote a frame buffer
+       and the serializer read an output buffer. March data left with a valid CRC.
+     - medium
+     - BIST is accepted only with link input disabled, no burst in reception, every buffer
+       free, pipeline and serializer idle and no calibration access pending. Otherwise it
+       is refused and flagged.
+     - ``test=bist``: a start during traffic is refused with results unchanged, and a
+       start with link input disabled runs.
+   * - R4
+     - Buffer ownership sat in the framing unit. A link reset during processing of frame
+       N freed its buffer, frame N + 1 was written into it, and both were corrupted.
+     - medium
+     - The sequencer owns every buffer's state and only ``rst_n`` resets it. A link reset
+       frees only a receiving buffer and a pipeline reset only the processing and filling
+       buffers.
+     - ``test=link_reset`` and ``test=pipe_reset``, each with an access in the first
+       cycle after the reset.
+   * - R5
+     - The CAL2 row (west column, CAL2, two output buffers, channels, east column) was
+       2,138 um wide in a 2,050 um core.
+     - high
+     - The width and height budget includes columns, 80 um channels and 40 um halos, and
+       is redone from the measured area at each synthesis.
+     - The floorplan script's row check, the placement check in CI, and the placed
+       picture.
+   * - R6
+     - Stacked line buffers, both with pins north, left 10 um between the lower one's 342
+       pins and the upper one, room for 48 tracks against 138 nets.
+     - high
+     - LB0 and LB1 sit side by side in one row, pins facing band U.
+     - Floorplan check and global-route overflow after placement.
+   * - R7
+     - Band U was given framing, window, charge sharing and the log stage, about 16,000
+       cells in 0.34 mm2, near full before scan and repair.
+     - high
+     - Bands are sized from their units' area at under 45% local density at freeze. The
+       log stage moved to band L.
+     - Local density per region in the placement report.
+   * - R8
+     - ``spi_miso`` launched on the falling edge had 3.7 ns for clock-to-output and pad,
+       and the 16 mA pad alone takes 3.05 ns at 3 pF.
+     - medium
+     - ``spi_miso`` is launched on the rising edge on which the master samples, so it has
+       a whole period less the 16 ns budget.
+     - Func-mode timing of ``spi_miso`` at both corners, and SPI reads in ``test=spi``.
+   * - R9
+     - A register-driven ``tx_clk`` toggles at most every cycle, so 50 MHz, and a frame
+       takes 4,098 cycles against a 2,222-cycle frame period.
+     - medium
+     - ``tx_clk`` is ``clk`` through a gate and the pad, a divide-by-1 generated clock on
+       the port.
+     - Func-mode timing of ``tx_data`` against ``tx_clk``, and ``test=workload``, which
+       checks 45 kHz with every output word captured on ``tx_clk``.
+   * - S1
+     - BIST conditions were checked only at its start. Link input enabled again during
+       the 10,000-cycle run let a frame be framed and handed over while its buffer
+       listened to the BIST port, and a calibration upload was silently lost.
+     - high
+     - While BIST runs, link input stays disabled whatever LINK_ENABLE says, and
+       calibration writes and reads are refused and flagged.
+     - ``test=bist``: LINK_ENABLE written during BIST, a burst dropped and counted, and a
+       refused CAL_WRITE.
+   * - S2
+     - The FIFO carried no end-of-burst mark. A burst of 2,050 words whose first 2,049
+       formed a good frame was handed over on word 2,049, and a burst cut short left its
+       buffer receiving until the next burst.
+     - high
+     - ``link_rx`` holds each word one ``rx_clk`` cycle and marks the last word of a
+       burst. Framing judges and frees the buffer on that mark.
+     - ``test=errors``: a 2,050-word burst and a cut burst, each followed by a good frame.
+   * - S3
+     - Coefficients written during traffic changed within a frame, and a pixel's three
+       calibration words could be fetched between the uploads of CAL0 and CAL2.
+     - medium
+     - Coefficients go to shadow registers and are applied at the next hand-over after
+       APPLY_COEFFS. A pixel's 192 bits are staged and written to all three SRAMs in one
+       cycle.
+     - ``test=upload`` (upload during a frame) and the coefficient run of the bench.
+   * - S4
+     - The SPI holding register left ``rst_n`` without synchronization to ``spi_sclk``, so
+       an access ending near the release could capture some bits and not others.
+     - medium
+     - ``rst_n`` is released in the ``spi_sclk`` domain through a two-stage synchronizer,
+       and an access whose last bit comes earlier is ignored.
+     - ``test=chip_reset``: an SPI access across the reset release, then a normal access.
