@@ -24,7 +24,6 @@ module sram_1024x64 (
     logic ren_q;
     logic [9:0] addr_q;
     logic [63:0] wdata_q;
-    logic read_pending;
     logic [63:0] dout;
 
     // INPUT REGISTERS
@@ -67,15 +66,12 @@ module sram_1024x64 (
 
     // OUTPUT REGISTER
     // The macro's read takes 7.3 ns at the slow corner, so DOUT goes straight into a flop.
+    // DOUT holds its value between reads, so the flop loads every cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pending <= 1'b0;
             rdata <= '0;
         end else begin
-            read_pending <= (ren_q & ~bist_en) | (bist_en & bist_men & bist_ren);
-            if (read_pending) begin
-                rdata <= dout;
-            end
+            rdata <= dout;
         end
     end
 
