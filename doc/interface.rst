@@ -206,8 +206,9 @@ buffers are taken
 link reset during reception       The receiving frame buffer is freed and the frame
                                   counted as dropped. A frame buffer that is full or
                                   processing is not touched.
-link reset between bursts         Nothing is lost. A burst whose first word comes after
-                                  the reset is cleared is received.
+link reset between bursts         Nothing is lost. A burst whose first word is sampled ten
+                                  or more ``rx_clk`` cycles after the SPI write that clears
+                                  the reset is received.
 pipeline reset during a frame     The processing frame buffer and the filling output
                                   buffer are freed and the frame counted as dropped.
                                   The serializer finishes a frame it is sending.
@@ -215,8 +216,9 @@ pipeline reset with a frame       The frame stays full and is handed over once t
 waiting                           is cleared.
 frame buffer full and pipeline    Hand-over in the order the frames became full. Output
 busy                              frames leave in arrival order.
-``rst_n`` during an SPI access    The access is ignored. An access whose last bit comes
-                                  two ``spi_sclk`` edges or more after release is served.
+``rst_n`` during an SPI access    The access is ignored. An access whose last bit comes on
+                                  the third ``spi_sclk`` edge after release or later is
+                                  served.
 ``spi_cs_n`` rising straight      The write is completed.
 after a write's last bit
 ================================  ========================================================
