@@ -1,0 +1,58 @@
+BUILD ?= build/flow
+THREADS ?= 4
+FUNC_SDC ?= constraints/func.sdc
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+export BUILD THREADS FUNC_SDC
+
+OPENROAD = openroad -no_init -exit
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+
+.PHONY: all synth floorplan pdn place check_floorplan clean_flow
+all: place check_floorplan
+
+# STAGE RUNNER
+# A stage reruns only when the content of its inputs or its command changes. The stamp
+# holds a hash of both, so a build folder restored with new file dates is not rebuilt.
+# $(1) stage name, $(2) input files, $(3) checkpoint, $(4) command
+define stage
+	@mkdir -p $(LOGS) $(BUILD)/reports $(STAMPS)
+	@cat $(2) > /dev/null || exit 1; \
+	hash=$$( { echo '$(4)'; cat $(2); } | sha1sum | cut -c1-40 ); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha1 2>/dev/null)" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		echo "$(1): running, log in $(LOGS)/$(1).log"; \
+		rm -f $(STAMPS)/$(1).sha1; \
+		if ! $(4) > $(LOGS)/$(1).log 2>&1; then \
+			tail -n 20 $(LOGS)/$(1).log; \
+			echo "$(1): failed"; \
+			exit 1; \
+		fi; \
+		echo $$hash > $(STAMPS)/$(1).sha1; \
+	fi
+endef
+
+# FLOW STAGES
+synth:
+	$(call stage,synth,flow/synth.tcl design.json $(RTL_FILES) $(FUNC_SDC),$(BUILD)/1_synth.v,yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,flow/floorplan.tcl $(BUILD)/1_synth.v $(FUNC_SDC),$(BUILD)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,flow/pdn.tcl $(BUILD)/2_floorplan.odb,$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,flow/place.tcl $(BUILD)/3_pdn.odb $(FUNC_SDC),$(BUILD)/4_2_dpl.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,placed_image,flow/placed_image.py $(BUILD)/4_2_dpl.def,$(BUILD)/reports/placed.png,$(KLAYOUT_PYTHON) flow/placed_image.py $(BUILD)/4_2_dpl.def $(BUILD)/reports/placed.png)
+
+# CHECKS
+check_floorplan: place
+	openroad -no_init -no_splash -exit -python flow/check_floorplan.py $(BUILD)/4_2_dpl.odb
+
+clean_flow:
+	rm -rf $(BUILD)

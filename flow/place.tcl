@@ -1,0 +1,127 @@
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+# LIBRARIES
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach size {1024x64 64x64 1024x32} {
+    read_liberty $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+}
+
+read_db $build/3_pdn.odb
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+# A low target density spreads the logic over every free region, since the architecture
+# holds each region under 45% before the clock tree.
+global_placement -density 0.42 -timing_driven -routability_driven
+write_db $build/4_1_gpl.odb
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+check_placement
+global_connect
+check_power_grid -net VDD -error_file $build/reports/place_vdd.rpt
+check_power_grid -net VSS -error_file $build/reports/place_vss.rpt
+write_db $build/4_2_dpl.odb
+write_def $build/4_2_dpl.def
+
+# TIMING
+estimate_parasitics -placement
+set timing [open $build/reports/place_timing.rpt w]
+puts $timing "func mode, slow_1p08V_125C, placement parasitics"
+puts $timing "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+puts $timing "total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
+close $timing
+report_worst_slack -max >> $build/reports/place_timing.rpt
+report_tns >> $build/reports/place_timing.rpt
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 >> $build/reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack \
+    -digits 3 >> $build/reports/place_timing.rpt
+report_design_area >> $build/reports/place_timing.rpt
+
+# LOCAL DENSITY
+# Regions are cut from the SRAM outlines and their 40 um halos. Density is cell area over
+# the free area of 20 um bins, so halos and channels do not count as room.
+proc sram_box {unit} {
+    foreach inst [$::block getInsts] {
+        if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]
+            && [string match *u_core?u_${unit}?u_macro [$inst getName]]} {
+            return [$inst getBBox]
+        }
+    }
+    error "no SRAM instance for $unit"
+}
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {40 * $dbu}]
+set core [$block getCoreArea]
+set west_end [expr {[[sram_box fb0] xMin] - $halo}]
+set east_start [expr {[[sram_box fb1] xMax] + $halo}]
+set north_start [expr {[[sram_box fb0] yMax] + $halo}]
+set south_end [expr {[[sram_box cal0] yMin] - $halo}]
+set regions [list \
+    north_strip [list [$core xMin] $north_start [$core xMax] [$core yMax]] \
+    band_u [list $west_end [expr {[[sram_box lb0] yMax] + $halo}] $east_start [expr {[[sram_box fb0] yMin] - $halo}]] \
+    band_l [list $west_end [expr {[[sram_box cal0] yMax] + $halo}] $east_start [expr {[[sram_box cal2] yMin] - $halo}]] \
+    west_column [list [$core xMin] $south_end $west_end $north_start] \
+    east_column [list $east_start $south_end [$core xMax] $north_start] \
+    south_strip [list [$core xMin] [$core yMin] [$core xMax] $south_end]]
+
+set bin [expr {20 * $dbu}]
+set blocked {}
+foreach blockage [$block getBlockages] {
+    lappend blocked [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+    if {[string match BLOCK* [[$inst getMaster] getType]]} {
+        lappend blocked [$inst getBBox]
+    }
+}
+proc is_blocked {x y} {
+    foreach box $::blocked {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set density [open $build/reports/place_density.rpt w]
+puts $density [format "%-12s %10s %10s %8s" region free_um2 cells_um2 density]
+foreach {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    set free 0.0
+    for {set x $x0} {$x < $x1} {set x [expr {$x + $bin}]} {
+        for {set y $y0} {$y < $y1} {set y [expr {$y + $bin}]} {
+            if {![is_blocked [expr {$x + $bin / 2}] [expr {$y + $bin / 2}]]} {
+                set free [expr {$free + double(min($bin, $x1 - $x)) * min($bin, $y1 - $y)}]
+            }
+        }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set scale [expr {double($dbu) * $dbu}]
+    puts $density [format "%-12s %10.0f %10.0f %7.1f%%" $name [expr {$free / $scale}] \
+        [expr {$used / $scale}] [expr {$free > 0 ? 100 * $used / $free : 0}]]
+}
+close $density
