@@ -11,8 +11,8 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 
-.PHONY: all synth floorplan pdn place check_floorplan clean_flow
-all: place check_floorplan
+.PHONY: all synth floorplan pdn place scan cts global_route detail_route finish gds check_floorplan clean_flow
+all: gds check_floorplan
 
 # STAGE RUNNER
 # A stage reruns only when the content of its inputs or its command changes. The stamp
@@ -49,6 +49,24 @@ pdn: floorplan
 place: pdn
 	$(call stage,place,flow/place.tcl $(BUILD)/3_pdn.odb $(FUNC_SDC),$(BUILD)/4_2_dpl.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,placed_image,flow/placed_image.py $(BUILD)/4_2_dpl.def,$(BUILD)/reports/placed.png,$(KLAYOUT_PYTHON) flow/placed_image.py $(BUILD)/4_2_dpl.def $(BUILD)/reports/placed.png)
+
+scan: place
+	$(call stage,scan,flow/scan.tcl $(BUILD)/4_2_dpl.odb,$(BUILD)/4_3_scan.odb,$(OPENROAD) flow/scan.tcl)
+
+cts: scan
+	$(call stage,cts,flow/cts.tcl $(BUILD)/4_3_scan.odb $(FUNC_SDC),$(BUILD)/5_1_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+global_route: cts
+	$(call stage,global_route,flow/global_route.tcl $(BUILD)/5_1_cts.odb $(FUNC_SDC),$(BUILD)/5_2_grt.odb,$(OPENROAD) flow/global_route.tcl)
+
+detail_route: global_route
+	$(call stage,detail_route,flow/detail_route.tcl $(BUILD)/5_2_grt.odb,$(BUILD)/5_3_route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+finish: detail_route
+	$(call stage,finish,flow/finish.tcl $(BUILD)/5_3_route.odb $(FUNC_SDC),$(BUILD)/6_final.odb,$(OPENROAD) flow/finish.tcl)
+
+gds: finish
+	$(call stage,gds,flow/gds.py $(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds)
 
 # CHECKS
 check_floorplan: place

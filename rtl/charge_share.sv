@@ -50,9 +50,10 @@ module charge_share (
     end
 
     // INPUT REGISTERS
-    // second is high in the slot's second cycle, when the multipliers take the beta products
+    // second is high in the slot's second cycle, when the operands take the beta terms
     logic        second;
     logic        third;
+    logic        fourth;
     logic [17:0] sum_held [0:3];
     logic [63:0] centre;
     logic [9:0]  pixel_held;
@@ -62,6 +63,7 @@ module charge_share (
         if (!rst_n) begin
             second <= 1'b0;
             third <= 1'b0;
+            fourth <= 1'b0;
             for (int k = 0; k < 4; k++) begin
                 sum_held[k] <= '0;
             end
@@ -71,6 +73,7 @@ module charge_share (
         end else begin
             second <= in_valid;
             third <= second;
+            fourth <= third;
             if (in_valid) begin
                 for (int k = 0; k < 4; k++) begin
                     sum_held[k] <= neighbour_sum[k];
@@ -83,8 +86,8 @@ module charge_share (
     end
 
     // MULTIPLIER INPUTS
-    // The first cycle multiplies the centre counts by the alphas, the second the neighbour sums
-    // by the betas and c3 by alpha23
+    // The first cycle selects the centre counts and the alphas, the second the neighbour sums
+    // with the betas and c3 with alpha23
     logic [17:0] multiplicand [0:4];
     logic [11:0] multiplier [0:4];
 
@@ -110,6 +113,25 @@ module charge_share (
         end
     end
 
+    // OPERAND REGISTERS
+    // The operand select drives some 150 mux bits, so it gets a cycle of its own before the multipliers
+    logic [17:0] operand_a [0:4];
+    logic [11:0] operand_b [0:4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int m = 0; m < 5; m++) begin
+                operand_a[m] <= '0;
+                operand_b[m] <= '0;
+            end
+        end else if (in_valid | second) begin
+            for (int m = 0; m < 5; m++) begin
+                operand_a[m] <= multiplicand[m];
+                operand_b[m] <= multiplier[m];
+            end
+        end
+    end
+
     // PRODUCTS AND ALPHA PARTIAL SUMS
     logic [29:0] product [0:4];
     logic [30:0] partial0;
@@ -123,15 +145,33 @@ module charge_share (
             partial0 <= '0;
             partial1 <= '0;
         end else begin
-            if (in_valid | second) begin
+            if (second | third) begin
                 for (int m = 0; m < 5; m++) begin
-                    product[m] <= multiplicand[m] * multiplier[m];
+                    product[m] <= operand_a[m] * operand_b[m];
                 end
             end
-            if (second) begin
+            if (third) begin
                 partial0 <= 31'(product[0]) + 31'(product[1]) + 31'(product[2]);
                 partial1 <= 31'(product[3]) + 31'(product[4]);
             end
+        end
+    end
+
+    // LATE PIXEL REGISTERS
+    // The next pixel's window arrives while this one is subtracted, so its centre moves on
+    logic [63:0] centre_late;
+    logic [9:0]  pixel_late;
+    logic        last_late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            centre_late <= '0;
+            pixel_late <= '0;
+            last_late <= 1'b0;
+        end else if (third) begin
+            centre_late <= centre;
+            pixel_late <= pixel_held;
+            last_late <= last_held;
         end
     end
 
@@ -147,7 +187,7 @@ module charge_share (
         total[3] = 32'(product[3]);
         // A loss of 2^16 or more always clamps, so only bits 27:12 are subtracted
         for (int k = 0; k < 4; k++) begin
-            difference[k] = 17'(centre[16 * k +: 16]) - 17'(total[k][27:12]);
+            difference[k] = 17'(centre_late[16 * k +: 16]) - 17'(total[k][27:12]);
             if (total[k][31:28] != 4'd0 || difference[k][16]) begin
                 corrected[k] = '0;
             end else begin
@@ -164,10 +204,10 @@ module charge_share (
             out_pixel <= '0;
             out_counts <= '0;
         end else begin
-            out_valid <= third;
-            if (third) begin
-                out_last <= last_held;
-                out_pixel <= pixel_held;
+            out_valid <= fourth;
+            if (fourth) begin
+                out_last <= last_late;
+                out_pixel <= pixel_late;
                 out_counts <= {corrected[3], corrected[2], corrected[1], corrected[0]};
             end
         end
