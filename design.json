@@ -43,7 +43,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +case=virus",
+      "+test=edges +case=edges",
+      "+test=errors +case=small",
+      "+test=overflow +case=small",
+      "+test=spi +case=small",
+      "+test=upload +case=upload",
+      "+test=bist +case=small",
+      "+test=bist_fault +case=small +sram_fault=u_fb1",
+      "+test=link_reset +case=small",
+      "+test=pipe_reset +case=small",
+      "+test=chip_reset +case=small",
+      "+test=coeff_change +case=coeff_change"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sbe_model.py",

@@ -206,9 +206,9 @@ buffers are taken
 link reset during reception       The receiving frame buffer is freed and the frame
                                   counted as dropped. A frame buffer that is full or
                                   processing is not touched.
-link reset between bursts         Nothing is lost. A burst whose first word is sampled ten
-                                  or more ``rx_clk`` cycles after the SPI write that clears
-                                  the reset is received.
+link reset between bursts         Nothing is lost. A burst whose first word is sampled
+                                  once the ``rx_clk`` side has left the reset is received.
+                                  A burst still running at that moment is a framing error.
 pipeline reset during a frame     The processing frame buffer and the filling output
                                   buffer are freed and the frame counted as dropped.
                                   The serializer finishes a frame it is sending.

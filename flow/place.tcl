@@ -20,8 +20,10 @@ set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
 # A low target density spreads the logic over every free region, since the architecture
-# holds each region under 45% before the clock tree.
-global_placement -density 0.42 -timing_driven -routability_driven
+# holds each region under 45% before the clock tree. Routability mode is left off: the
+# first placements routed globally with no overflow and Metal2 under 30% used, and the
+# mode took most of the stage's 17 minutes.
+global_placement -density 0.42 -timing_driven
 write_db $build/4_1_gpl.odb
 
 # REPAIR AND LEGALIZATION

@@ -10,7 +10,6 @@ module link_rx (
 
     logic in_valid;
     logic [31:0] in_data;
-    logic sampled;
     logic gap;
     logic hold_valid;
     logic hold_start;
@@ -28,15 +27,13 @@ module link_rx (
     end
 
     // BURST START
-    // The reset value of in_valid is not a sample of the link, so a start needs one real low
-    // sample before it. A burst that runs through the release of a reset is thus never marked.
+    // The first sample after a reset counts as following a low one, so a word in the first
+    // cycle after the release is a start, and a burst running through the release fails framing
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sampled <= 1'b0;
-            gap <= 1'b0;
+            gap <= 1'b1;
         end else begin
-            sampled <= 1'b1;
-            gap <= sampled & ~in_valid;
+            gap <= ~in_valid;
         end
     end
 

@@ -21,6 +21,7 @@ sdc = ["constraints/capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/rm_1024x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -1,0 +1,96 @@
+module RM_IHPSG13_1P_1024x64_c2_bm_bist (
+    input  wire        A_CLK,
+    input  wire        A_MEN,
+    input  wire        A_WEN,
+    input  wire        A_REN,
+    input  wire [9:0]  A_ADDR,
+    input  wire [63:0] A_DIN,
+    input  wire        A_DLY,
+    output wire [63:0] A_DOUT,
+    input  wire [63:0] A_BM,
+    input  wire        A_BIST_CLK,
+    input  wire        A_BIST_EN,
+    input  wire        A_BIST_MEN,
+    input  wire        A_BIST_WEN,
+    input  wire        A_BIST_REN,
+    input  wire [9:0]  A_BIST_ADDR,
+    input  wire [63:0] A_BIST_DIN,
+    input  wire [63:0] A_BIST_BM
+);
+
+    reg [63:0] memory [0:1023];
+    reg [63:0] read_data;
+    reg [63:0] fault_mask;   // read bits stuck at one, at FAULT_ADDRESS
+
+    // BIST PORT SELECT
+    wire [9:0]  addr_mux = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+    wire [63:0] din_mux = A_BIST_EN ? A_BIST_DIN : A_DIN;
+    wire [63:0] bm_mux = A_BIST_EN ? A_BIST_BM : A_BM;
+    wire        men_mux = A_BIST_EN ? A_BIST_MEN : A_MEN;
+    wire        wen_mux = A_BIST_EN ? A_BIST_WEN : A_WEN;
+    wire        ren_mux = A_BIST_EN ? A_BIST_REN : A_REN;
+    wire        clk_mux = A_BIST_EN ? A_BIST_CLK : A_CLK;
+
+    localparam [9:0] FAULT_ADDRESS = 10'd37;
+
+    wire [63:0] read_fault = (addr_mux == FAULT_ADDRESS) ? fault_mask : 64'h0;
+
+    // ARRAY
+    // A write with REN high also returns the written word, as in the kit model.
+    always @(posedge clk_mux) begin
+        if (men_mux && wen_mux) begin
+            memory[addr_mux] <= (memory[addr_mux] & ~bm_mux) | (din_mux & bm_mux);
+            if (ren_mux) begin
+                read_data <= (memory[addr_mux] & ~bm_mux) | (din_mux & bm_mux) | read_fault;
+            end
+        end else if (men_mux && ren_mux) begin
+            read_data <= memory[addr_mux] | read_fault;
+        end
+    end
+
+    assign A_DOUT = read_data;
+
+    // CALIBRATION PRELOAD
+    function automatic bit path_has(string path, string name);
+        for (int index = 0; index + name.len() <= path.len(); index++) begin
+            if (path.substr(index, index + name.len() - 1) == name) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Gate-level runs fill every memory and variable at random at time zero, so the fault
+    // mask and the preload wait for the first clock edge to come after that fill.
+    initial begin
+        string case_name;
+        string fault_name;
+        string path;
+        string file_name;
+
+        path = $sformatf("%m");
+        file_name = "";
+        if (path_has(path, "u_cal0")) begin
+            file_name = "cal0.hex";
+        end else if (path_has(path, "u_cal1")) begin
+            file_name = "cal1.hex";
+        end else if (path_has(path, "u_cal2")) begin
+            file_name = "cal2.hex";
+        end
+
+        @(posedge A_CLK);
+
+        // FAULT INJECTION
+        // +sram_fault=u_fb1 makes bit 63 of one word read as one in the instance of that name,
+        // for the BIST run that must find it.
+        fault_mask = 64'h0;
+        if ($value$plusargs("sram_fault=%s", fault_name) && path_has(path, fault_name)) begin
+            fault_mask = 64'h8000_0000_0000_0000;
+        end
+
+        if (file_name != "" && $value$plusargs("case=%s", case_name)) begin
+            $readmemh({"tests/cases/", case_name, "/", file_name}, memory);
+        end
+    end
+
+endmodule
