@@ -2,10 +2,14 @@ include = "signoff/cryolite_sbe.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/flow"
+final = "6_final"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +47,37 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers so the tester drives every register's reset directly, and it holds rst_n steady while it shifts and captures"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+to = ["u_core.u_core_reset_sync.stage1_reg", "u_core.u_core_reset_sync.stage2_reg", "u_core.u_rx_reset_sync.stage1_reg", "u_core.u_rx_reset_sync.stage2_reg", "u_core.u_spi_reset_sync.stage1_reg", "u_core.u_spi_reset_sync.stage2_reg"]
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.link_reset_q_reg"]
+reason = "the link reset from SPI holds the rx_clk domain through its reset synchronizer, released on rx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.spi_request_toggle_reg", "u_core.u_rx_fifo.g_rd_to_wr[*].u_sync.d_reg", "u_core.u_rx_fifo.g_wr_to_rd[*].u_sync.d_reg"]
+reason = "the SPI request toggle and the link FIFO's Gray pointers, one bit per two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.spi_request_addr[*]_reg", "u_core.spi_request_wdata[*]_reg", "u_core.spi_request_write_reg", "u_core.u_rx_fifo.memory[*]_reg"]
+reason = "the SPI holding register is read only after its synchronized request toggle, and a FIFO word only after the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.spi_read_data[*]_reg"]
+reason = "read data are written within four core cycles of the request and loaded on the 16th spi_sclk edge, eight spi_sclk periods later, so they are stable; the SPI bench runs read every register at 25 MHz"

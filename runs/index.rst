@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is func mode at slow_1p08V_125C
+unless a record says otherwise; area is the standard-cell area (SRAMs and pads aside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - P1
+     - commit a0dcac7
+     - detailed placement
+     - -0.162
+     - -0.345
+     - not timed
+     - 0
+     - not routed
+     - 621,209
+     - ``p1_p2_placement.rst``
+   * - P2
+     - RTL of 625731e, flow of 08ef7de
+     - detailed placement
+     - +0.076
+     - 0.000
+     - not timed
+     - not run
+     - not routed
+     - 633,093
+     - ``p1_p2_placement.rst``
