@@ -60,14 +60,14 @@ at the top of the west side.
 =======  =====  ===============================================================
 side     pads   order (west and east bottom to top, north and south left to right)
 =======  =====  ===============================================================
-west     23     VDD, VSS, IOVDD, IOVSS, VDD, VSS, ``rx_data[0]`` to ``rx_data[15]``,
-                ``rx_clk``
+west     23     IOVSS, IOVDD, VSS, VDD, VSS, VDD, ``rx_data[15]`` down to
+                ``rx_data[0]``, ``rx_clk``
 north    21     ``rx_valid``, ``rx_data[16]`` to ``rx_data[31]``, VDD, VSS, IOVDD,
                 IOVSS
-east     23     VDD, VSS, IOVDD, IOVSS, ``irq``, ``tx_data[0]`` to ``tx_data[7]``,
-                ``tx_clk``, ``tx_valid``, ``tx_data[8]`` to ``tx_data[15]``
-south    14     VDD, VSS, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, IOVDD, IOVSS,
-                ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS
+east     23     IOVSS, IOVDD, ``irq``, VSS, VDD, ``tx_data[0]`` to ``tx_data[7]``,
+                ``tx_valid``, ``tx_clk``, ``tx_data[8]`` to ``tx_data[15]``
+south    14     VDD, VSS, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
+                ``clk``, ``rst_n``, IOVDD, IOVSS, ``scan_en``, ``test_mode``, VSS, VDD
 =======  =====  ===============================================================
 
 The floorplan script places the pads in this order and spreads each side evenly.
