@@ -74,3 +74,24 @@ check_floorplan: place
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# SCAN SHIFT SIMULATION
+# NETLIST=file checks another netlist against the chain report of BUILD.
+.PHONY: scan_sim
+scan_sim:
+	$(PYTHON) scripts/scan_shift_sim.py $(if $(NETLIST),--netlist $(NETLIST))
+
+# VERIFICATION AND SIGN-OFF
+.PHONY: ci bench xprop signoff
+bench:
+	signoff run signoff/cryolite_sbe.toml --only lock,design,bench --out build/signoff_bench -j $(THREADS)
+
+xprop:
+	BUILD=build/xprop bash scripts/xprop_sim.sh
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+signoff: gds
+	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff.sh
+

@@ -81,3 +81,14 @@ reason = "the SPI holding register is read only after its synchronized request t
 scheme = "other"
 from = ["u_core.spi_read_data[*]_reg"]
 reason = "read data are written within four core cycles of the request and loaded on the 16th spi_sclk edge, eight spi_sclk periods later, so they are stable; the SPI bench runs read every register at 25 MHz"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan stage connects every flop's scan enable and scan input, adds lockup latches and drives the scan output buffers after placement, so functional comparisons hold scan_en and test_mode low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch; each is open while its launching clock is low and feeds only a scan input"
