@@ -92,3 +92,10 @@ reason = "the scan stage connects every flop's scan enable and scan input, adds 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock branch; each is open while its launching clock is low and feeds only a scan input"
+
+# POWER
+# The virus window covers whole frame periods with both links, the pipeline and every SRAM busy
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -789,6 +789,61 @@ module cryolite_sbe_tb;
         wait_output_frames(6);
         check_counters(6, 6, 2, 3, 0, "after the error bursts");
         check_outputs_done("errors");
+
+        fifo_fill_steps();
+    endtask
+
+    // The FIFO near full and over full. A burst whose rx_clk runs 1% fast for its first 1,000
+    // words and 1% slow after them leaves the reader about ten words behind at the peak, which
+    // with the two-stage pointer synchronizers still fits the 16 words, so the frame must be
+    // received whole. A full burst with rx_clk 1% fast gains about 20 words, more than the FIFO
+    // holds, so words are discarded and the burst fails framing. When the end word is among
+    // them, the next start word closes the burst instead and its own burst is dropped, so the
+    // good burst after it is either received or dropped.
+    task automatic fifo_fill_steps();
+        logic [15:0] frames_now;
+        logic [15:0] dropped_now;
+        logic [15:0] framing_now;
+
+        expect_frame("good frame with the FIFO near full", 1);
+        wait_until(burst_start + FRAME_CYCLES * clk_period);
+        fork
+            send_frame(1);
+            begin
+                rx_period = clk_period * 0.99;
+                repeat (1000) @(posedge rx_clk);
+                rx_period = clk_period * 1.01;
+            end
+        join
+        rx_period = clk_period * 1.005;
+        wait_output_frames(7);
+        check_counters(7, 7, 2, 3, 0, "after a burst that nearly filled the FIFO");
+
+        wait_until(burst_start + FRAME_CYCLES * clk_period);
+        rx_period = clk_period * 0.99;
+        send_frame(0);
+        rx_period = clk_period * 1.005;
+        wait_cycles(40);
+        check_reg(ADDR_CRC_ERRORS, 16'd2, 16'hFFFF, "burst that overran the FIFO");
+        check_reg(ADDR_FRAMES_IN, 16'd7, 16'hFFFF, "burst that overran the FIFO");
+
+        wait_until(burst_start + FRAME_CYCLES * clk_period);
+        send_frame(1);
+        wait_cycles(40);
+        spi_read(ADDR_FRAMES_IN, frames_now);
+        spi_read(ADDR_DROPPED, dropped_now);
+        spi_read(ADDR_FRAMING_ERRORS, framing_now);
+        check(framing_now == 16'd4 && ((frames_now == 16'd8 && dropped_now == 16'd0)
+                                       || (frames_now == 16'd7 && dropped_now == 16'd1)),
+              $sformatf("overrun burst failed framing, then %0d received and %0d dropped",
+                        frames_now - 16'd7, dropped_now));
+        if (frames_now == 16'd8) begin
+            expect_frame("good frame after the overrun burst", 1);
+        end
+        wait_output_frames(int'(frames_now));
+        check_counters(int'(frames_now), int'(frames_now), 2, 4, int'(dropped_now),
+                       "after the overrun burst");
+        check_outputs_done("errors after the overrun burst");
     endtask
 
     task automatic test_overflow();
@@ -1021,6 +1076,24 @@ module cryolite_sbe_tb;
         wait_output_frames(5);
         check_counters(5, 5, 0, 0, 0, "after the upload frames");
         check_outputs_done("upload");
+
+        // Staged words across other accesses
+        // The staging registers are picked by the low four address bits, so accesses to other
+        // registers with the same low bits must leave them alone until CAL_WRITE.
+        stage_calibration(cal_words[0][5], cal_words[1][5], cal_words[2][5]);
+        spi_write(ADDR_CTRL, CTRL_RUN);
+        spi_write(ADDR_COMMAND, 16'h0);
+        spi_write(ADDR_COEFF + 7'd3, {4'h0, coeffs[3]});
+        spi_write(ADDR_IRQ_ENABLE, 16'h0);
+        check_reg(ADDR_FRAMES_IN, 16'd5, 16'hFFFF, "read between staging and CAL_WRITE");
+        spi_write(7'h4B, 16'hFFFF);
+        spi_write(ADDR_CAL_WRITE, 16'd77);
+        for (int field = 0; field < 12; field++) begin
+            check_reg(ADDR_CAL_DATA + 7'(field), cal_words[field / 4][5][16 * (field % 4) +: 16],
+                      16'hFFFF, "staged word after other accesses");
+        end
+        check_readback(77, cal_words[0][5], cal_words[1][5], cal_words[2][5],
+                       "uploaded after other accesses");
     endtask
 
     task automatic test_bist();
@@ -1184,6 +1257,76 @@ module cryolite_sbe_tb;
         wait_output_frames(3);
         check_counters(3, 3, 0, 0, 1, "after a link reset between bursts");
         check_outputs_done("link_reset");
+
+        link_reset_sweep(3, 1);
+    endtask
+
+    // Time of a moment after the last rising clk edge, in clk periods from 0 to 1.
+    function automatic real clk_phase(input realtime moment);
+        real edges;
+        edges = moment / clk_period - 0.5;
+        return edges - $floor(edges);
+    endfunction
+
+    // Link resets that land one core cycle later at each step, from before the CRC word of a
+    // good burst is sampled to well after its verdict. Each burst must then be either received
+    // and sent, or dropped, and never counted as both.
+    task automatic link_reset_sweep(input int frames_before, input int dropped_before);
+        int frames_count;
+        int dropped_count;
+        int received_steps;
+        int dropped_steps;
+
+        frames_count = frames_before;
+        dropped_count = dropped_before;
+        received_steps = 0;
+        dropped_steps = 0;
+        for (int offset = -3; offset <= 6; offset++) begin
+            realtime finish;
+            realtime last_bit;
+            logic [15:0] frames_now;
+            logic [15:0] dropped_now;
+            int received;
+            int dropped;
+            string label;
+
+            // The burst starts on an rx_clk edge that puts its end half-way between clk edges, so
+            // that every step moves the reset by exactly one cycle against the verdict.
+            do begin
+                @(posedge rx_clk);
+                finish = $realtime + (FRAME_WORDS + 1) * rx_period;
+            end while (clk_phase(finish) < 0.3 || clk_phase(finish) > 0.7);
+            last_bit = finish + (1.0 - clk_phase(finish)) * clk_period + (offset + 0.5) * clk_period;
+            label = $sformatf("link reset %0d cycles after the end of a good burst", offset);
+
+            fork
+                send_frame((offset + 4) % 2);
+                spi_write_at(last_bit, ADDR_CTRL, CTRL_RUN | CTRL_LINK_RESET);
+            join
+            wait_cycles(20);
+            spi_write(ADDR_CTRL, CTRL_RUN);
+            spi_read(ADDR_FRAMES_IN, frames_now);
+            spi_read(ADDR_DROPPED, dropped_now);
+            received = int'(frames_now) - frames_count;
+            dropped = int'(dropped_now) - dropped_count;
+            check(received + dropped == 1 && received >= 0 && dropped >= 0,
+                  $sformatf("%s: %0d received, %0d dropped", label, received, dropped));
+            if (received > 0) begin
+                expect_frame(label, (offset + 4) % 2);
+                received_steps++;
+            end else begin
+                dropped_steps++;
+            end
+            frames_count = int'(frames_now);
+            dropped_count = int'(dropped_now);
+        end
+
+        check(received_steps > 0 && dropped_steps > 0,
+              $sformatf("link reset sweep crossed the verdict: %0d bursts received, %0d dropped",
+                        received_steps, dropped_steps));
+        wait_output_frames(frames_count);
+        check_counters(frames_count, frames_count, 0, 0, dropped_count, "after the link reset sweep");
+        check_outputs_done("link reset sweep");
     endtask
 
     task automatic test_pipe_reset();
@@ -1349,6 +1492,7 @@ module cryolite_sbe_tb;
             "workload": return 400;
             "spi": return 1000;
             "upload": return 1000;
+            "link_reset": return 800;
             "bist": return 600;
             default: return 500;
         endcase

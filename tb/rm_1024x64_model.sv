@@ -20,7 +20,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
     reg [63:0] memory [0:1023];
     reg [63:0] read_data;
-    reg [63:0] fault_mask;   // read bits stuck at one, at FAULT_ADDRESS
+    reg [63:0] fault_mask;   // cells stuck at one, at FAULT_ADDRESS
 
     // BIST PORT SELECT
     wire [9:0]  addr_mux = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
@@ -33,18 +33,19 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
     localparam [9:0] FAULT_ADDRESS = 10'd37;
 
-    wire [63:0] read_fault = (addr_mux == FAULT_ADDRESS) ? fault_mask : 64'h0;
+    wire [63:0] stuck_cells = (addr_mux == FAULT_ADDRESS) ? fault_mask : 64'h0;
 
     // ARRAY
-    // A write with REN high also returns the written word, as in the kit model.
+    // A write with REN high also returns the written word, as in the kit model. That word
+    // comes from the write data and not from the cells, so it does not show a stuck cell.
     always @(posedge clk_mux) begin
         if (men_mux && wen_mux) begin
-            memory[addr_mux] <= (memory[addr_mux] & ~bm_mux) | (din_mux & bm_mux);
+            memory[addr_mux] <= (memory[addr_mux] & ~bm_mux) | (din_mux & bm_mux) | stuck_cells;
             if (ren_mux) begin
-                read_data <= (memory[addr_mux] & ~bm_mux) | (din_mux & bm_mux) | read_fault;
+                read_data <= (memory[addr_mux] & ~bm_mux) | (din_mux & bm_mux);
             end
         end else if (men_mux && ren_mux) begin
-            read_data <= memory[addr_mux] | read_fault;
+            read_data <= memory[addr_mux] | stuck_cells;
         end
     end
 
@@ -81,8 +82,8 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
         @(posedge A_CLK);
 
         // FAULT INJECTION
-        // +sram_fault=u_fb1 makes bit 63 of one word read as one in the instance of that name,
-        // for the BIST run that must find it.
+        // +sram_fault=u_fb1 holds bit 63 of one word at one in the instance of that name, for
+        // the BIST run that must find it.
         fault_mask = 64'h0;
         if ($value$plusargs("sram_fault=%s", fault_name) && path_has(path, fault_name)) begin
             fault_mask = 64'h8000_0000_0000_0000;
