@@ -1,0 +1,446 @@
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+# LIBRARIES
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach size {1024x64 64x64 1024x32} {
+    read_liberty -corner slow $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+
+read_db $build/4_3_scan.odb
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# TIE CELLS
+# Synthesis left one tie-high cell for every tied SRAM pin (A_BM, A_BIST_BM, A_DLY), over
+# a thousand loads. Liberty's fanout limit of 8 holds there too.
+repair_tie_fanout -max_fanout 8 -separation 2.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -max_fanout 8 -separation 2.0 sg13g2_tielo/L_LO
+detailed_placement
+
+proc sram_units {} {
+    set units {}
+    foreach inst [$::block getInsts] {
+        if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]
+            && [regexp {u_core.u_([a-z0-9]+).u_macro$} [$inst getName] -> unit]} {
+            lappend units $unit [$inst getName]
+        }
+    }
+    if {[llength $units] != 18} {
+        error "found [expr {[llength $units] / 2}] SRAMs, expected 9"
+    }
+    return $units
+}
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave the clock net while the tree is built, so that the tree
+# builder does not balance them as a separate macro tree. They are hung on the
+# register tree afterwards, at a chosen point.
+set clock_net [[[$block findInst [lindex [sram_units] 1]] findITerm A_CLK] getNet]
+foreach {unit name} [sram_units] {
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [[$block findInst $name] findITerm $pin]
+        if {[$iterm getNet] ne $clock_net} {
+            error "$name/$pin is not on [$clock_net getName]"
+        }
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most
+# eight sinks and the trunk is buffered every 100 um.
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# Legalization pushed some leaf buffers out of the SRAM halos, away from their sinks, and
+# those sinks saw up to 0.7 ns of clock slew at the typical corner against 150 ps
+repair_clock_nets -max_wire_length 200
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Every SRAM input wants up to 1.05 ns of hold at the slow corner (0.41 at the fast one)
+# and its registers give about 0.35 ns of clock-to-output, so the SRAMs are clocked a
+# nanosecond earlier than the registers around them, instead of buffering well over a
+# thousand input pins at their crowded edge. The same lead gives the 7.3 ns read path
+# into the DOUT registers that much more room. The inputs have several nanoseconds of
+# setup slack, so the lead costs nothing there. Each SRAM gets its own buffer, fed from
+# the tree buffer whose arrival and distance best fit the wanted clock arrival.
+set sram_lead 1.0
+set tap_buffer sg13g2_buf_4
+set tap_delay 0.12
+
+proc arrival {pin} {
+    return [get_property [sta::find_pin $pin] arrival_max_rise]
+}
+
+# Mean clock arrival of the registers that drive an SRAM's functional inputs, found
+# back through any buffers that placement put on the way
+proc driving_register {iterm {depth 0}} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth > 8} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+            continue
+        }
+        set inst [$other getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return $inst
+        }
+        # Buffers pass on A. The scan muxes in front of tx_data take the core's data on A1.
+        foreach pin {A A1 A0} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} {
+                set register [driving_register $input [expr {$depth + 1}]]
+                if {$register ne ""} {
+                    return $register
+                }
+            }
+        }
+    }
+    return ""
+}
+proc input_register_arrival {name} {
+    set total 0.0
+    set count 0
+    foreach iterm [[$::block findInst $name] getITerms] {
+        if {![regexp {^A_(ADDR|DIN|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set register [driving_register $iterm]
+        if {$register ne ""} {
+            set total [expr {$total + [arrival [$register getName]/CLK]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no registers found at the inputs of $name"
+    }
+    return [expr {$total / $count}]
+}
+
+# Buffers of the ungated clk tree, with their output nets
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![string match *core_clk* [$net getName]]} {
+        continue
+    }
+    lappend taps $inst
+}
+
+set dbu [$block getDbUnitsPerMicron]
+proc best_tap {pin_x pin_y target} {
+    set best ""
+    set best_cost 1e9
+    foreach inst $::taps {
+        # The driver's own pin counts among the net's pins
+        if {[llength [[[$inst findITerm X] getNet] getITerms]] > 8} {
+            continue
+        }
+        set late [arrival [$inst getName]/X]
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+        # A millimetre of wire is taken as 0.15 ns at the slow corner
+        set cost [expr {abs($late + 0.00015 * $distance - $target) + 0.0002 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "no clock tree tap near [expr {$pin_x / $::dbu}] [expr {$pin_y / $::dbu}]"
+    }
+    return $best
+}
+
+set tap_report {}
+foreach {unit name} [sram_units] {
+    set macro [$block findInst $name]
+    lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set registers [input_register_arrival $name]
+    set best [best_tap $pin_x $pin_y [expr {$registers - $sram_lead - $tap_delay}]]
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] sram_clock_$unit]
+    set tap_net [odb::dbNet_create $block ${name}_clk]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm X] getNet]
+    [$buffer findITerm X] connect $tap_net
+    [$macro findITerm A_CLK] connect $tap_net
+    [$macro findITerm A_BIST_CLK] connect $tap_net
+    $buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend tap_report $unit $name [$best getName] $registers
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+set report [open $build/reports/cts_clock_taps.rpt w]
+puts $report [format "%-6s %-22s %10s %10s %8s" sram tap registers_ns sram_ns lead_ns]
+foreach {unit name tap registers} $tap_report {
+    set sram [arrival $name/A_CLK]
+    puts $report [format "%-6s %-22s %10.3f %10.3f %8.3f" $unit $tap $registers $sram [expr {$registers - $sram}]]
+}
+close $report
+
+# GATED BRANCHES
+# The tree builder hangs the clock gates on a short tree of their own and balances
+# nothing across them, so the coefficient and calibration banks were clocked 1 ns before
+# the ungated registers and the pipeline 0.5 ns after them. Hold repair then filled the
+# paths between them, and lost 0.5 ns again once routed. Each gate is moved to the tap
+# whose arrival brings its registers to the mean of the ungated ones.
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    # The tree's dummy loads are buffers with nothing on their output
+                    set output [[$inst findITerm X] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* $master]} {
+                    lappend sinks $inst
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+proc mean_arrival {insts} {
+    set total 0.0
+    foreach inst $insts {
+        set total [expr {$total + [arrival [$inst getName]/CLK]}]
+    }
+    return [expr {$total / [llength $insts]}]
+}
+
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match sg13g2_IOPadIn* [[[$iterm getInst] getMaster] getName]]} {
+        set clock_root [[[$iterm getInst] findITerm p2c] getNet]
+    }
+}
+set ungated [mean_arrival [clock_sinks $clock_root]]
+set moves {}
+foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]
+        || [string match *u_tx_clock_gate* [$gate getName]]} {
+        continue
+    }
+    set gated [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
+    set now [arrival [$gate getName]/CLK]
+    if {abs($ungated - $gated) < 0.15} {
+        continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set tap [best_tap $gate_x $gate_y [expr {$now + $ungated - $gated}]]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$tap findITerm X] getNet]
+    lappend moves $gate $tap $gated
+}
+detailed_placement
+estimate_parasitics -placement
+set report [open $build/reports/cts_clock_taps.rpt a]
+puts $report [format "ungated registers %.3f ns" $ungated]
+foreach {gate tap gated} $moves {
+    set after [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
+    puts $report [format "%-40s %-26s registers %.3f -> %.3f ns" [$gate getName] [$tap getName] $gated $after]
+}
+close $report
+
+# FORWARDED CLOCK
+# tx_clk leaves through a pad that rises about 1 ns slower than a data pad falls, so with
+# its gate clocked like the tx registers, tx_clk came 0.26 ns too late for hold at the
+# fast corner. Judged one corner at a time, each nanosecond that the gate's clock comes
+# ahead of the tx registers gave about 0.25 ns of hold at the fast corner and took 0.85 ns
+# of setup at the slow one, so the gate is clocked 3.2 ns ahead. Delay cells on the data
+# pins served hold too, but left nothing of the 4 ns output budget in capture mode.
+# The gate also drove the pad's input and about a millimetre of wire, a 1.5 ns edge, so
+# a strong buffer beside the gate takes that load.
+set tx_clock_lead 3.2
+set tx_gate [$block findInst u_core.u_frame_tx.u_tx_clock_gate.u_cell]
+lassign [$tx_gate getLocation] gate_x gate_y
+insert_buffer -net core_tx_clk -buffer_cell sg13g2_buf_16 -buffer_name tx_clock_buffer \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu) + 3.78}]]
+
+set total 0.0
+set count 0
+foreach port [get_ports {tx_valid tx_data[*]}] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        if {[string match sg13g2_IOPadOut* [[[$iterm getInst] getMaster] getName]]} {
+            set register [driving_register [[$iterm getInst] findITerm c2p]]
+            if {$register eq ""} {
+                error "no register found behind [get_full_name $port]"
+            }
+            set total [expr {$total + [arrival [$register getName]/CLK]}]
+            incr count
+        }
+    }
+}
+set tx_registers [expr {$total / $count}]
+set tx_tap [best_tap $gate_x $gate_y [expr {$tx_registers - $tx_clock_lead}]]
+[$tx_gate findITerm CLK] disconnect
+[$tx_gate findITerm CLK] connect [[$tx_tap findITerm X] getNet]
+detailed_placement
+estimate_parasitics -placement
+set report [open $build/reports/cts_clock_taps.rpt a]
+puts $report [format "%-6s %-22s %10.3f %10.3f %8.3f" tx_clk [$tx_tap getName] $tx_registers \
+    [arrival [$tx_gate getName]/CLK] [expr {$tx_registers - [arrival [$tx_gate getName]/CLK]}]]
+close $report
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the clock arrival at the registers once the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc timing_summary {file title} {
+    set out [open $file a]
+    puts $out "== $title"
+    foreach corner {slow fast} {
+        puts $out [format "%-5s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    close $out
+}
+set summary $build/reports/cts_summary.rpt
+file delete $summary
+timing_summary $summary "after the tree, before repair"
+
+# TIMING REPAIR
+# With both corners loaded, tx_clk takes the slow latency into the fast corner, so its
+# data ports are judged below in a session per corner and left out of repair here.
+set_false_path -to [get_ports {tx_valid tx_data[*]}]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+timing_summary $summary "after repair and legalization"
+
+write_db $build/5_1_cts.odb
+
+# REPORTS
+report_cts -out_file $build/reports/cts.rpt
+set timing $build/reports/cts_timing.rpt
+file delete $timing
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 >> $timing
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 >> $timing
+    report_clock_skew -setup -scenes $corner -digits 3 >> $timing
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_design_area >> $summary
+
+# SESSIONS OF THEIR OWN
+proc session {name lines} {
+    file mkdir $::build/scripts
+    set script $::build/scripts/cts_$name.tcl
+    set out [open $script w]
+    puts $out [join $lines \n]
+    close $out
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script > $::build/logs/cts_$name.log 2>@1
+}
+proc liberty_lines {corners} {
+    set lines {}
+    foreach {corner stdcell io sram} $corners {
+        lappend lines "read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_$stdcell.lib"
+        lappend lines "read_liberty -corner $corner $::platform/lib/sg13g2_io_$io.lib"
+        foreach size {1024x64 64x64 1024x32} {
+            lappend lines "read_liberty -corner $corner $::sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram.lib"
+        }
+    }
+    return $lines
+}
+set slow_views {slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+set fast_views {fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+
+# TEST MODES
+# With test_mode high the rx_clk and spi_sclk domains run on clk, so their crossings
+# become register paths with hold checks. Each test mode gets a hold repair of its own.
+# Port paths are left to the port budgets of the SDC.
+set sdc_dir [file dirname $::env(FUNC_SDC)]
+foreach mode {capture shift} {
+    set lines [list "define_corners slow fast"]
+    lappend lines {*}[liberty_lines [concat $slow_views $fast_views]]
+    lappend lines \
+        "read_db $build/5_1_cts.odb" \
+        "set ::clock_tree_built 1" \
+        "read_sdc $sdc_dir/$mode.sdc" \
+        "source $platform/setRC.tcl" \
+        "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
+        "estimate_parasitics -placement" \
+        "set_false_path -hold -from \[all_inputs -no_clocks\]" \
+        "set_false_path -hold -to \[all_outputs\]" \
+        "set out \[open $build/reports/cts_summary.rpt a\]" \
+        "puts \$out \"== $mode mode, register paths, hold before and after its repair\"" \
+        "foreach corner {slow fast} { puts \$out \"\$corner hold WNS \[format %.3f \[sta::worst_slack -min -scene \$corner\]\]\" }" \
+        "repair_timing -hold -hold_margin 0.05" \
+        "detailed_placement" \
+        "global_connect" \
+        "estimate_parasitics -placement" \
+        "foreach corner {slow fast} { puts \$out \"\$corner hold WNS \[format %.3f \[sta::worst_slack -min -scene \$corner\]\]\" }" \
+        "close \$out" \
+        "write_db $build/5_1_cts.odb"
+    session $mode $lines
+}
+
+# FORWARDED CLOCK PER CORNER
+# The tx ports are judged with one corner loaded at a time
+foreach views [list $slow_views $fast_views] {
+    set corner [lindex $views 0]
+    set lines [list "define_corners $corner"]
+    lappend lines {*}[liberty_lines $views]
+    lappend lines \
+        "read_db $build/5_1_cts.odb" \
+        "set ::clock_tree_built 1" \
+        "read_sdc $::env(FUNC_SDC)" \
+        "source $platform/setRC.tcl" \
+        "estimate_parasitics -placement" \
+        "set ports \[get_ports {tx_valid tx_data\[*\]}\]" \
+        "report_checks -path_delay min_max -to \$ports -format full_clock_expanded -digits 3 > $build/reports/cts_tx_clk_$corner.rpt" \
+        "report_checks -path_delay max -to \$ports -group_path_count 17 -format end -digits 3 >> $build/reports/cts_tx_clk_$corner.rpt" \
+        "report_checks -path_delay min -to \$ports -group_path_count 17 -format end -digits 3 >> $build/reports/cts_tx_clk_$corner.rpt"
+    session tx_clk_$corner $lines
+}
