@@ -54,7 +54,7 @@ scan: place
 	$(call stage,scan,flow/scan.tcl $(BUILD)/4_2_dpl.odb,$(BUILD)/4_3_scan.odb,$(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call stage,cts,flow/cts.tcl $(BUILD)/4_3_scan.odb $(FUNC_SDC),$(BUILD)/5_1_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl $(BUILD)/4_3_scan.odb $(wildcard constraints/*.sdc),$(BUILD)/5_1_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 global_route: cts
 	$(call stage,global_route,flow/global_route.tcl $(BUILD)/5_1_cts.odb $(FUNC_SDC),$(BUILD)/5_2_grt.odb,$(OPENROAD) flow/global_route.tcl)
