@@ -28,7 +28,7 @@ are in place; the clock tree, routing and GDS stages are being brought up, and n
 | DRC, LVS | clean | not run yet | |
 | bench | twelve runs pass | 12 of 12 pass (sign-off `bench`) | commit 08ef7de |
 | coverage | 90% lines and branches | passes (sign-off `coverage`) | commit f3fe34e |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | commit of the bench's mutant checks |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | commit 40144c6 |
 
 `LOG_TABLE_ENTRIES` was set from the first syntheses: 32 entries gave 36,533 cells without
 buffers and ties, 64 gave 36,037 and 128 gave 36,207, so 64 comes nearest the planned
@@ -49,6 +49,13 @@ sharing and decomposition units dominate, which puts the chip above the planned 
 
 - Clock tree, routing, GDS, and the whole sign-off run in every mode.
 - Static IR drop at the virus load, before and after grid fixes.
+
+## RTL freeze
+
+The RTL is frozen at commit 08ef7de: 44,750 cells (602,196 um2) after synthesis and
+1,701,074 um2 of SRAM, giving a 2,056.32 um square core at 54.5% and a 2,782.08 um square
+die. The derivation is in the specification's "RTL freeze" section. Later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Documents
 
