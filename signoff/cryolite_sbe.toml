@@ -96,6 +96,6 @@ reason = "lockup latches where a scan chain changes clock branch; each is open w
 # POWER
 # The virus window covers whole frame periods with both links, the pipeline and every SRAM busy
 [power]
-workload = "test=workload"
+workload = "test=workload,case=virus"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
