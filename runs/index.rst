@@ -37,3 +37,13 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - not routed
      - 633,093
      - ``p1_p2_placement.rst``
+   * - F1
+     - placed P1 database, stage scripts of 67d36c7
+     - GDS
+     - -0.118
+     - -0.118
+     - -0.272
+     - 0
+     - 0 (router)
+     - not measured
+     - ``f1_first_full_pass.rst``
