@@ -22,13 +22,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
-# TIE CELLS
-# Synthesis left one tie-high cell for every tied SRAM pin (A_BM, A_BIST_BM, A_DLY), over
-# a thousand loads. Liberty's fanout limit of 8 holds there too.
-repair_tie_fanout -max_fanout 8 -separation 2.0 sg13g2_tiehi/L_HI
-repair_tie_fanout -max_fanout 8 -separation 2.0 sg13g2_tielo/L_LO
-detailed_placement
-
 proc sram_units {} {
     set units {}
     foreach inst [$::block getInsts] {

@@ -29,6 +29,13 @@ write_db $build/4_1_gpl.odb
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+
+# TIE CELLS
+# One tie-high cell from synthesis drives every tied SRAM pin (A_BM, A_BIST_BM, A_DLY), over
+# a thousand loads, and Liberty's fanout limit of 8 holds there too. The split gives each
+# pin a tie cell of its own.
+repair_tie_fanout -max_fanout 8 -separation 2.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -max_fanout 8 -separation 2.0 sg13g2_tielo/L_LO
 detailed_placement
 check_placement -verbose
 optimize_mirroring

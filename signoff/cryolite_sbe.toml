@@ -99,3 +99,8 @@ reason = "lockup latches where a scan chain changes clock branch; each is open w
 workload = "test=workload,case=virus"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# PADS
+[[timing.macro_pin]]
+name = ["u_pad_irq.g_16ma.u_cell/pad", "u_pad_spi_miso.g_16ma.u_cell/pad"]
+reason = "the 16 mA output pads' Liberty limits (2.1 pF at the slow corner) lie below the module board's 5 pF, which their delay tables still cover"

@@ -1,0 +1,352 @@
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sdc_dir [file dirname $::env(FUNC_SDC)]
+set_thread_count $::env(THREADS)
+set work $build/eco
+file mkdir $build/reports $build/logs $build/scripts $work
+set start [clock seconds]
+
+# ECO HELPERS
+# A net keeps its routing only if every pin on it belongs to the same cell at the same
+# place as before the repair. The helpers go to a file, so the test-mode sessions share them.
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pin_list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pin_list [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $pin_list]
+    }
+    return $pins
+}
+proc destroy_changed_wires {before} {
+    set count 0
+    dict for {name pin_list} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pin_list} {
+            continue
+        }
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
+proc placement_state {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        dict set state [$inst getName] [[$inst getMaster] getName]
+    }
+    return $state
+}
+# Cells that the repair left alone are locked while the new and resized ones are legalized
+proc lock_unchanged {state} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $state $name]
+            && [dict get $state $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+proc cell_count {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set helpers $build/scripts/eco_helpers.tcl
+set out [open $helpers w]
+foreach name {net_pins destroy_changed_wires placement_state lock_unchanged unlock cell_count} {
+    puts $out [list proc $name [info args $name] [info body $name]]
+}
+close $out
+
+# SESSIONS
+proc session {name lines} {
+    set script $::build/scripts/eco_$name.tcl
+    set out [open $script w]
+    puts $out [join $lines \n]
+    close $out
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script > $::build/logs/eco_$name.log 2>@1
+}
+proc liberty_lines {corners} {
+    set lines {}
+    foreach {corner stdcell io sram} $corners {
+        lappend lines "read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_$stdcell.lib"
+        lappend lines "read_liberty -corner $corner $::platform/lib/sg13g2_io_$io.lib"
+        foreach size {1024x64 64x64 1024x32} {
+            lappend lines "read_liberty -corner $corner $::sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram.lib"
+        }
+    }
+    return $lines
+}
+set slow_views {slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+set typ_views {typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
+set fast_views {fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+
+# One set of rules is given for the kit, so the slow and fast corners take it 11% up and
+# down, as in the finishing stage and the sign-off extraction
+proc extract {odb stem} {
+    set down [expr {0.89 / 1.11}]
+    session extract_$stem [list \
+        "read_db $odb" \
+        "define_process_corner -ext_model_index 0 X" \
+        "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules" \
+        "write_spef $::work/${stem}_typ.spef" \
+        "adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11" \
+        "write_spef $::work/${stem}_slow.spef" \
+        "adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down" \
+        "write_spef $::work/${stem}_fast.spef"]
+    foreach corner {slow typ fast} {
+        if {![file exists $::work/${stem}_$corner.spef]} {
+            error "no $corner parasitics for $odb, see $::build/logs/eco_extract_$stem.log"
+        }
+    }
+}
+
+# Each mode and corner is timed in a session of its own with one corner loaded, as at
+# sign-off, three sessions of two threads at a time
+proc time_modes {odb stem} {
+    set results {}
+    foreach mode {func shift capture} {
+        set sessions {}
+        foreach views [list $::slow_views $::typ_views $::fast_views] {
+            set corner [lindex $views 0]
+            set script $::work/${stem}_${mode}_$corner.tcl
+            set report $::work/${stem}_${mode}_$corner.rpt
+            set out [open $script w]
+            puts $out "define_corners $corner"
+            puts $out [join [liberty_lines $views] \n]
+            puts $out "read_db $odb"
+            puts $out "set ::clock_tree_built 1"
+            puts $out "read_sdc $::sdc_dir/$mode.sdc"
+            puts $out "read_spef -corner $corner $::work/${stem}_$corner.spef"
+            puts $out "puts \"setup WNS \[format %.3f \[sta::worst_slack -max\]\] TNS \[format %.3f \[sta::total_negative_slack -max\]\]\""
+            puts $out "puts \"hold WNS \[format %.3f \[sta::worst_slack -min\]\] TNS \[format %.3f \[sta::total_negative_slack -min\]\]\""
+            puts $out "report_checks -path_delay max -group_path_count 3 -digits 3"
+            puts $out "report_checks -path_delay min -group_path_count 10 -digits 3"
+            puts $out "set_false_path -hold -from \[all_inputs -no_clocks\]"
+            puts $out "set_false_path -hold -to \[all_outputs\]"
+            puts $out "puts \"register hold WNS \[format %.3f \[sta::worst_slack -min\]\]\""
+            close $out
+            lappend sessions [exec openroad -no_init -no_splash -threads 2 -exit $script > $report 2>@1 &]
+        }
+        foreach pid $sessions {
+            while {![catch {exec kill -0 $pid}]} {
+                after 2000
+            }
+        }
+        foreach corner {slow typ fast} {
+            set in [open $::work/${stem}_${mode}_$corner.rpt]
+            set text [read $in]
+            close $in
+            if {![regexp {setup WNS (\S+) TNS (\S+)} $text -> setup_wns setup_tns]
+                || ![regexp {\nhold WNS (\S+) TNS (\S+)} $text -> hold_wns hold_tns]
+                || ![regexp {register hold WNS (\S+)} $text -> register_wns]} {
+                error "no timing result in $::work/${stem}_${mode}_$corner.rpt"
+            }
+            dict set results $mode $corner [list $setup_wns $setup_tns $hold_wns $hold_tns $register_wns]
+        }
+    }
+    return $results
+}
+
+# TIMING OF THE ROUTED DATABASE
+extract $build/5_3_route.odb route
+set before [time_modes $build/5_3_route.odb route]
+
+# TEST MODES
+# With test_mode high the rx_clk and spi_sclk domains run on clk, so their crossings are
+# register paths with hold checks. Each test mode repairs hold in a session of its own.
+# Paths from the ports are left out. The test inputs have no hold budget at the pin while
+# clk reaches the link and SPI input registers 1 to 2 ns later through its pad and tree,
+# which is a matter for the test timing and not for delay cells. The filler comes out
+# here and goes back after routing.
+set steps $work/steps.rpt
+file delete $steps
+set input $build/5_3_route.odb
+foreach mode {shift capture} {
+    set output $work/$mode.odb
+    file delete $output
+    set lines [list "define_corners slow fast"]
+    lappend lines {*}[liberty_lines [concat $slow_views $fast_views]]
+    lappend lines \
+        "source $helpers" \
+        "read_db $input" \
+        "set block \[ord::get_db_block\]" \
+        "set ::clock_tree_built 1" \
+        "read_sdc $sdc_dir/$mode.sdc" \
+        "source $platform/setRC.tcl" \
+        "read_spef -corner slow $work/route_slow.spef" \
+        "read_spef -corner fast $work/route_fast.spef" \
+        "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
+        "set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5" \
+        "set_global_routing_layer_adjustment Metal2 0.65" \
+        "set_global_routing_layer_adjustment Metal3 0.5" \
+        "set_global_routing_layer_adjustment Metal4 0.15" \
+        "set_global_routing_layer_adjustment Metal5 0.15" \
+        "set_false_path -hold -from \[all_inputs -no_clocks\]" \
+        "set_false_path -hold -to \[all_outputs\]" \
+        "remove_fillers" \
+        "set cells \[cell_count\]" \
+        "set hold_before \[list \[sta::worst_slack -min -scene slow\] \[sta::worst_slack -min -scene fast\]\]" \
+        "set pins \[net_pins\]" \
+        "set state \[placement_state\]" \
+        "global_route -start_incremental" \
+        "repair_timing -hold -hold_margin 0.05 -skip_pin_swap" \
+        "set locked \[lock_unchanged \$state\]" \
+        "detailed_placement" \
+        "unlock \$locked" \
+        "check_placement" \
+        "set rerouted \[destroy_changed_wires \$pins\]" \
+        "global_route -end_incremental" \
+        "set out \[open $steps a\]" \
+        "puts \$out \[format {%-8s %7d %7d %9d %8.3f %8.3f %8.3f %8.3f} $mode \$cells \[cell_count\] \$rerouted {*}\$hold_before \[sta::worst_slack -min -scene slow\] \[sta::worst_slack -min -scene fast\]\]" \
+        "close \$out" \
+        "write_db $output"
+    session $mode $lines
+    if {![file exists $output]} {
+        error "$mode hold repair wrote no database, see $build/logs/eco_$mode.log"
+    }
+    set input $output
+}
+
+# LIBRARIES
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach size {1024x64 64x64 1024x32} {
+    read_liberty -corner slow $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+
+read_db $input
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+read_spef -corner slow $work/route_slow.spef
+read_spef -corner fast $work/route_fast.spef
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# FUNCTIONAL REPAIR
+# With both corners loaded, tx_clk takes the slow latency into the fast corner, so its data
+# ports are left out here. The finishing stage times them one corner at a time.
+set_false_path -to [get_ports {tx_valid tx_data[*]}]
+set cells [cell_count]
+set hold_before [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+set pins [net_pins]
+set state [placement_state]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+set locked [lock_unchanged $state]
+detailed_placement
+unlock $locked
+check_placement -verbose
+set rerouted [destroy_changed_wires $pins]
+global_route -end_incremental
+set out [open $steps a]
+puts $out [format {%-8s %7d %7d %9d %8.3f %8.3f %8.3f %8.3f} func $cells [cell_count] $rerouted \
+    {*}$hold_before [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+close $out
+
+# DETAILED ROUTE
+set drc_file $build/reports/eco_drc.rpt
+file delete $drc_file
+detailed_route -output_drc $drc_file -verbose 1
+
+# ANTENNAS
+# Rerouted nets can break the antenna rule again. The diodes go in while the rows are
+# still free of filler.
+set rounds 0
+while {[check_antennas -report_file $build/reports/eco_antenna_$rounds.rpt] > 0 && $rounds < 2} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    check_placement
+    detailed_route -output_drc $drc_file -verbose 1
+    incr rounds
+}
+
+# FILLER CELLS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+# ROUTING CHECKS
+if {![file exists $drc_file]} {
+    error "the router wrote no violation report"
+}
+set violations 0
+set in [open $drc_file]
+foreach line [split [read $in] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $in
+set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+if {$violations > 0 || $antennas > 0} {
+    write_db $build/5_4_eco_failed.odb
+    error "after the ECO: $violations routing violations, $antennas antenna violations"
+}
+write_db $build/5_4_eco.odb
+
+# TIMING AFTER THE ECO
+extract $build/5_4_eco.odb eco
+set after [time_modes $build/5_4_eco.odb eco]
+
+# REPORT
+set report [open $build/reports/eco.rpt w]
+puts $report "Extracted parasitics, one session for each mode and corner. The register column"
+puts $report "is hold without the paths from input ports and to output ports."
+puts $report ""
+set columns "%-8s %-5s %8s %9s %8s %9s %8s   %8s %9s %8s %9s %8s"
+puts $report [format "%-14s %-46s   %-46s" "" "before the ECO" "after the ECO"]
+puts $report [format $columns mode corner setup tns hold tns register setup tns hold tns register]
+foreach mode {func shift capture} {
+    foreach corner {slow typ fast} {
+        puts $report [format $columns $mode $corner \
+            {*}[dict get $before $mode $corner] {*}[dict get $after $mode $corner]]
+    }
+}
+puts $report ""
+puts $report "Repair steps, hold WNS in the repair session (nets added by an earlier step have no extracted parasitics)"
+puts $report [format {%-8s %7s %7s %9s %8s %8s %8s %8s} step cells_in cells_out rerouted \
+    slow_in fast_in slow_out fast_out]
+set in [open $steps]
+set text [read $in]
+close $in
+puts -nonewline $report $text
+puts $report "Cells added          [expr {[cell_count] - [lindex [split $text \n] 0 1]}]"
+puts $report ""
+puts $report "Routing violations   $violations"
+puts $report "Antenna violations   $antennas (after $rounds repair rounds)"
+puts $report "Run time             [expr {([clock seconds] - $start) / 60}] min"
+close $report
