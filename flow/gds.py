@@ -212,41 +212,65 @@ pad_blocks.merge()
 def draw_fill(layers, free, width, height, space):
     pattern = final.create_cell("fill_pattern")
     pattern_index = pattern.cell_index()
-    for layer, datatype in layers:
-        pattern.shapes(final.layer(layer, datatype)).insert(db.Box(0, 0, um(width), um(height)))
+    for layer, datatype, overhang in layers:
+        pattern.shapes(final.layer(layer, datatype)).insert(
+            db.Box(0, 0, um(width), um(height)).enlarged(um(overhang), um(overhang)))
     half = um(space) // 2
     footprint = db.Box(-half, -half, um(width) + half, um(height) + half)
     holder = final.create_cell("fill_holder")
     holder_index = holder.cell_index()
     holder.fill_region(free, pattern_index, footprint, None)
     holder.flatten(True)
-    placed = db.Region()
-    for layer, datatype in layers:
+    for layer, datatype, overhang in layers:
         index = final.layer(layer, datatype)
         final_top.shapes(index).insert(holder.shapes(index))
-        placed = db.Region(holder.shapes(index))
+    placed = db.Region(holder.shapes(final.layer(layers[0][0], layers[0][1])))
     for index in (holder_index, pattern_index):
         if final.is_valid_cell_index(index):
             final.delete_cell(index)
     return placed
 
 
+# Metal2 carries the upright routing on a 0.48 um pitch, and 2 um squares found room for
+# only 8.8% of fill between its wires, so the layer stayed under its 35% minimum (M2.j).
+# Its fill is cut instead from a fixed grid of upright stripes 1.04 um wide and 4.5 um long,
+# 0.42 um apart across and 0.5 um apart along (M2Fil.b). The keep-out is taken out, and
+# an opening along each axis drops every piece under 1 um wide or long (M2Fil.a1), since
+# the keep-out is made of rectangles and takes whole rows out of a stripe.
+def draw_stripes(layer, keepout, shift_x, shift_y):
+    width, length, across, along = um(1.04), um(4.5), um(0.42), um(0.5)
+    area = inside_seal.bbox()
+    columns = db.Region()
+    for x in range(area.left + shift_x, area.right - width, width + across):
+        columns.insert(db.Box(x, area.bottom, x + width, area.top))
+    bands = db.Region()
+    for y in range(area.bottom + shift_y, area.top - length, length + along):
+        bands.insert(db.Box(area.left, y, area.right, y + length))
+    half = um(0.5)
+    pieces = (columns & bands & inside_seal) - keepout
+    pieces = pieces.sized(-half, 0, 2).sized(half, 0, 2).sized(0, -half, 2).sized(0, half, 2)
+    pieces = pieces.rectangles().with_bbox_min(um(1.0), None, False)
+    final_top.shapes(final.layer(layer, 22)).insert(pieces)
+    return pieces
+
+
 fill_report = []
 chip_area = inside_seal.area() * final.dbu * final.dbu
 
-# Activ and GatPoly keep 1.1 um from every cell outline (AFil.c, GFil.d)
-free = inside_seal - outlines.sized(um(1.1 - 0.6))
-placed = draw_fill([(1, 22), (5, 22)], free, 4.0, 4.0, 1.2)
+# GatPoly fill overhangs its Activ square by 0.18 um (GFil.j), which leaves 0.84 um
+# between GatPoly squares (GFil.c). Both keep 1.1 um from every cell outline (AFil.c, GFil.d).
+free = inside_seal - outlines.sized(um(1.1 + 0.18 - 0.6))
+placed = draw_fill([(1, 22, 0.0), (5, 22, 0.18)], free, 4.0, 4.0, 1.2)
 fill_report.append(("Activ, GatPoly", placed.area()))
 
 # Metal fill keeps 0.42 um from metal of its own layer (MFil.c) and is at most 5 um wide
 # (MFil.a2). Metal1 squares stand 0.6 um apart, which fits them between the rails of a
 # row. The other layers stand 1.2 um apart, because Metal3 and Metal4 reached 58% of the
 # 60% global limit at 0.6 um. Metal5 was under 25% in the windows over the SRAMs, where
-# no other layer than Metal5 is free, so Metal5 fills there too.
+# no other layer than Metal5 is free, so Metal5 fills there too. Metal2 gets stripes.
 metal_fill = (
     ("Metal1", 8, 0.6, False),
-    ("Metal2", 10, 1.2, False),
+    ("Metal2", 10, 0.42, False),
     ("Metal3", 30, 1.2, False),
     ("Metal4", 50, 1.2, False),
     ("Metal5", 67, 1.2, True),
@@ -261,8 +285,15 @@ for name, layer, space, over_srams in metal_fill:
             iterator.unselect_cells(skipped)
             metal += db.Region(iterator)
     blocks = pad_blocks if over_srams else hard_blocks
-    free = inside_seal - metal.sized(um(max(0.42 - space / 2, 0.0))) - blocks.sized(um(1.0))
-    placed = draw_fill([(layer, 22)], free, 2.0, 2.0, space)
+    if name == "Metal2":
+        keepout = metal.sized(um(0.42)) + blocks.sized(um(1.0))
+        placed = draw_stripes(layer, keepout, 0, 0)
+
+        # second grid, half a pitch over
+        placed += draw_stripes(layer, keepout + placed.sized(um(space)), um(0.73), um(2.5))
+    else:
+        free = inside_seal - metal.sized(um(max(0.42 - space / 2, 0.0))) - blocks.sized(um(1.0))
+        placed = draw_fill([(layer, 22, 0.0)], free, 2.0, 2.0, space)
     fill_report.append((name, placed.area()))
     print(f"{name} fill {placed.area() * final.dbu * final.dbu:.0f} um2")
 
