@@ -47,3 +47,13 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router)
      - not measured
      - ``f1_first_full_pass.rst``
+   * - E1
+     - F1 routed database, ECO of 1d936cb, fill of 7c89713
+     - GDS
+     - +0.106
+     - 0.000
+     - +0.065
+     - 0
+     - 0 (router)
+     - not measured
+     - ``e1_eco_and_fill.rst``
