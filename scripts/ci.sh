@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model tests, lock, design, bench and mutants on the RTL, the flow through
+# Landing checks: model tests, lock, design, bench, coverage and mutants on the RTL, the flow through
 # global placement, early sign-off of the placed database and the floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -26,7 +26,7 @@ step() {
 
 
 step model python3 -m pytest -q model
-step function bash -c "signoff run signoff/cryolite_sbe.toml --only lock,design,bench,mutants --out $build/function -j $threads | tee $build/last_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/last_signoff.log"
+step function bash -c "signoff run signoff/cryolite_sbe.toml --only lock,design,bench,coverage,mutants --out $build/function -j $threads | tee $build/last_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/last_signoff.log"
 step flow make place BUILD=$build/flow THREADS=$threads
 step early bash -c "signoff run signoff/cryolite_sbe.toml --early $build/flow/4_2_dpl.odb --out $build/early -j $threads | tee $build/last_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/last_signoff.log"
 step floorplan make check_floorplan BUILD=$build/flow
