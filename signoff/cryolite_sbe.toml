@@ -104,3 +104,9 @@ to_ns = "steady_end_ns"
 [[timing.macro_pin]]
 name = ["u_pad_irq.g_16ma.u_cell/pad", "u_pad_spi_miso.g_16ma.u_cell/pad"]
 reason = "the 16 mA output pads' Liberty limits (2.1 pF at the slow corner) lie below the module board's 5 pF, which their delay tables still cover"
+
+# DECKS
+# The kit's extra rules take over an hour on this die, and a release of over 10,000 cells
+# leaves them out too, so they are left out here as well; each run's notes say so.
+[decks]
+extra_rules = false
