@@ -50,12 +50,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers so the tester drives every register's reset directly, and it holds rst_n steady while it shifts and captures"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -104,6 +98,10 @@ to_ns = "steady_end_ns"
 [[timing.macro_pin]]
 name = ["u_pad_irq.g_16ma.u_cell/pad", "u_pad_spi_miso.g_16ma.u_cell/pad"]
 reason = "the 16 mA output pads' Liberty limits (2.1 pF at the slow corner) lie below the module board's 5 pF, which their delay tables still cover"
+
+[[timing.macro_pin]]
+name = ["g_tx_data[*].u_pad.g_30ma.u_cell/pad", "u_pad_tx_valid.g_30ma.u_cell/pad", "u_pad_tx_clk.g_30ma.u_cell/pad"]
+reason = "the 30 mA output pads' Liberty limits (2.6 pF at the slow corner) lie below the module board's 5 pF, which their delay tables still cover"
 
 # DECKS
 # The kit's extra rules take over an hour on this die, and a release of over 10,000 cells
