@@ -57,3 +57,13 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router)
      - not measured
      - ``e1_eco_and_fill.rst``
+   * - S1
+     - clean clone, flow of 1d936cb, GDS of 7c89713
+     - sign-off (FAIL)
+     - -0.790
+     - -0.790
+     - +0.039
+     - 0
+     - 0 (router and kit deck)
+     - 764,545
+     - ``s1_signoff.rst``
