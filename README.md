@@ -8,47 +8,60 @@ integrals per pixel leave on a 16-bit link to the module FPGA. Control, calibrat
 and memory test run over SPI. The chip is one flat level, `cryolite_sbe`, with its pad ring
 of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
-![Placed layout](runs/placed.png)
+![Routed layout of run S1](runs/routed_s1.png)
 
 ## Status
 
-The design is **not signed off**. RTL, bench, constraints and the flow through placement
-are in place; the clock tree, routing and GDS stages are being brought up, and no whole
-`signoff run` has been made yet. Figures below name the run or commit that produced them.
+The design is **not signed off**. The first whole sign-off run from a clean checkout (run
+S1, `runs/s1_signoff.rst`) ended in `SIGNOFF FAIL` with 23 checks passed, among them the
+bench, coverage, mutants, gate-level simulation, equivalence, DRC, LVS, power and static
+drop. Timing at the output and scan-input ports, port-register skew, slew and capacitance,
+the port pins' layer and the figure record failed; each item stands in `signoff/pending`
+with its figure and cause. Figures below name the run or commit that produced them.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 100 MHz at slow_1p08V_125C | placed, ideal clocks: WNS +0.076 ns, TNS 0 | run P2 (`runs/p1_p2_placement.rst`) |
-| frame rate | at least 45 kHz sustained | 45.005 kHz | bench `test=workload`, commit 08ef7de |
-| latency | at most 2,160 core cycles | 2,116 | bench `test=workload`, commit 08ef7de |
-| cells | about 31,000 (limit 62,000) | 44,750 in all, 36,037 without buffers and ties, at `LOG_TABLE_ENTRIES` = 64 | synthesis, commit f3fe34e |
-| utilization at freeze | 56% | 54.4% at floorplan, 55% placed | run P2 |
-| static IR drop | 2% per rail at 1.25 x virus power | not measured yet | |
-| timing in every mode | setup and hold closed | not measured after the clock tree yet | |
-| DRC, LVS | clean | not run yet | |
-| bench | twelve runs pass | 12 of 12 pass (sign-off `bench`) | commit 08ef7de |
-| coverage | 90% lines and branches | passes (sign-off `coverage`) | commit f3fe34e |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | commit 40144c6 |
+| core clock, func | 100 MHz at slow_1p08V_125C | register paths met; `tx_data[15]` misses by 0.790 ns | run S1 |
+| hold, func | met at every corner | met: +0.039 ns slow, +0.043 typ, +0.050 fast | run S1 |
+| timing, shift and capture | met | register paths met; scan-input hold -2.906 ns, capture outputs -5.647 ns | run S1 |
+| frame rate | at least 45 kHz sustained | 45.005 kHz | run S1 (bench `test=workload`) |
+| latency | at most 2,160 core cycles | 2,116 | run S1 (bench `test=workload`) |
+| static IR drop | 2% per rail at 1.25 x virus power | VDD 0.769%, VSS 0.746% (7.38 and 7.16 mV at 1 x) | run S1, `scripts/ir_report.py` |
+| virus power | | 149.2 mW | run S1 |
+| cells | about 31,000 (limit 62,000) | 44,750 after synthesis, 36,037 without buffers and ties | synthesis at RTL freeze |
+| utilization | 56% at RTL freeze | 54.5% at floorplan, 58.3% routed | run S1 |
+| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S1 |
+| scan | 8 chains within 2% | 601 to 602 flops, 27 lockup latches, shift simulation passes | run S1 |
+| bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, pass, 27 of 30 and 17 of 20 | run S1 |
 
 `LOG_TABLE_ENTRIES` was set from the first syntheses: 32 entries gave 36,533 cells without
 buffers and ties, 64 gave 36,037 and 128 gave 36,207, so 64 comes nearest the planned
 31,000. The log table is a small part of the logic here. The multipliers of the charge
 sharing and decomposition units dominate, which puts the chip above the planned count.
 
+The kit's extra DRC rules are left out of the sign-off runs, as a release of this size
+leaves them out; the stricter antenna deck of the kit notes found two nets at ratios of
+200.04 and 200.60 on the F1 layout, under the 220 the kit allows.
+
 ### Closed
 
-- Specification, interface, reference model and vectors; the design review table.
+- Specification, interface, reference model and vectors, and the design review table.
 - RTL of every unit, with the nine SRAMs, clock gates, synchronizers and pads behind
-  wrappers.
-- The self-checking bench with twelve runs, passing; coverage and mutants.
-- Constraints for func, shift and capture, passing the early sign-off of constraints.
-- Synthesis, floorplan with the pad ring, power grid, placement and scan stitching, with
-  the floorplan check passing.
+  wrappers; RTL freeze.
+- The self-checking bench with twelve runs, coverage, mutants, gate-level simulation and
+  equivalence.
+- Constraints for func, shift and capture, crossings, and the early sign-off.
+- The flow from synthesis to GDS, with scan chains, clock trees, a post-route ECO stage and
+  fill; DRC and LVS clean; static drop within its limit at the virus load.
 
 ### Open
 
-- Clock tree, routing, GDS, and the whole sign-off run in every mode.
-- Static IR drop at the virus load, before and after grid fixes.
+- `tx_data` output timing in func (-0.790 ns) and capture (-5.647 ns), and port-register
+  skew: the output registers sit late on the clock tree and far from their pads.
+- Scan-input hold in shift and capture (-2.906 ns).
+- Slew and capacitance misses left after routing.
+- Port pins on the bond pads' TopMetal2 above the Metal5 signal limit.
+- No recorded figures (`runs/signoff.csv`) yet.
 
 ## RTL freeze
 
