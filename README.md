@@ -17,7 +17,9 @@ S1, `runs/s1_signoff.rst`) ended in `SIGNOFF FAIL` with 23 checks passed, among 
 bench, coverage, mutants, gate-level simulation, equivalence, DRC, LVS, power and static
 drop. Timing at the output and scan-input ports, port-register skew, slew and capacitance,
 the port pins' layer and the figure record failed; each item stands in `signoff/pending`
-with its figure and cause. Figures below name the run or commit that produced them.
+with its figure and cause. Run S1 built the flow of commit 1d936cb (its GDS stage from
+7c89713) in a clean clone and judged it with the configuration of 81c31dd. Figures below
+name the run or commit that produced them.
 
 | target | required | measured | from |
 |---|---|---|---|
