@@ -7,9 +7,9 @@ set work $build/eco
 file mkdir $build/reports $build/logs $build/scripts $work
 set start [clock seconds]
 
-# ECO HELPERS
+# ECO PROCEDURES
 # A net keeps its routing only if every pin on it belongs to the same cell at the same
-# place as before the repair. The helpers go to a file, so the test-mode sessions share them.
+# place as before the repair. The procedures go to a file, so the test-mode sessions share them.
 proc net_pins {} {
     set pins {}
     foreach net [$::block getNets] {
@@ -74,8 +74,8 @@ proc cell_count {} {
     }
     return $count
 }
-set helpers $build/scripts/eco_helpers.tcl
-set out [open $helpers w]
+set procedures $build/scripts/eco_procedures.tcl
+set out [open $procedures w]
 foreach name {net_pins destroy_changed_wires placement_state lock_unchanged unlock cell_count} {
     puts $out [list proc $name [info args $name] [info body $name]]
 }
@@ -191,7 +191,7 @@ foreach mode {shift capture} {
     set lines [list "define_corners slow fast"]
     lappend lines {*}[liberty_lines [concat $slow_views $fast_views]]
     lappend lines \
-        "source $helpers" \
+        "source $procedures" \
         "read_db $input" \
         "set block \[ord::get_db_block\]" \
         "set ::clock_tree_built 1" \

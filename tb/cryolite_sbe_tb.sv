@@ -242,7 +242,7 @@ module cryolite_sbe_tb;
                        uploads.size()));
     endfunction
 
-    // TIME HELPERS
+    // TIME FUNCTIONS
     task automatic wait_cycles(input int count);
         repeat (count) @(posedge clk);
     endtask
