@@ -53,6 +53,8 @@ module cryolite_sbe_tb;
     localparam int FRAME_CYCLES = 2222;   // 45 kHz at 100 MHz
     localparam int LATENCY_LIMIT = 2160;
     localparam int BIST_OPERATIONS = 10240;
+    localparam int BIST_CUT_ADDRESS = 409;
+    localparam int BIST_CUT_CYCLES = 6 + PIXELS + 2 * BIST_CUT_ADDRESS;   // command, w0, r0 w1 pairs
     localparam int OUTPUT_WAIT_CYCLES = 8000;   // last burst to its output frame, with margin
 
     localparam real SPI_PERIOD = 40.0;
@@ -1445,6 +1447,57 @@ module cryolite_sbe_tb;
         wait_output_frames(2);
         check_counters(2, 2, 0, 0, 1, "after frames following rst_n");
         check_outputs_done("chip_reset");
+
+        bist_cut_by_reset();
+    endtask
+
+    // rst_n in the middle of a BIST run
+    // The run is cut in its r0 w1 ascending element, which leaves every SRAM all ones below the
+    // address it had reached and all zeros from there on. All nine SRAMs take the same
+    // operations, so CAL0, CAL1 and CAL2 must show the same step. The step is aimed at an odd
+    // address, so that an address bit inverted in one collar moves some words across it.
+    task automatic bist_cut_by_reset();
+        realtime command_bit;
+        int first_zero;
+        int step_faults;
+
+        spi_write(ADDR_CTRL, CTRL_TX_CLK_ON);
+        spi_write(ADDR_COMMAND, COMMAND_BIST_START);
+        command_bit = spi_last_bit;
+        wait_until(command_bit + BIST_CUT_CYCLES * clk_period);
+        wait_cycles(1);
+        #(clk_period * 0.4);
+        rst_n = 1'b0;
+        wait_cycles(20);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        wait_cycles(10);
+        check_reg(ADDR_STATUS, 16'h0, 16'hFFFF, "BIST cut by rst_n");
+        check_reg(ADDR_BIST_RESULT, 16'h0, 16'hFFFF, "BIST cut by rst_n");
+
+        // Bits 15:0 of each calibration word around the step
+        first_zero = -1;
+        step_faults = 0;
+        for (int pixel = BIST_CUT_ADDRESS - 8; pixel < BIST_CUT_ADDRESS + 8; pixel++) begin
+            logic [15:0] words[3];
+            logic [15:0] expected;
+            spi_write(ADDR_CAL_READ, 16'(pixel));
+            for (int memory = 0; memory < 3; memory++) begin
+                spi_read(ADDR_CAL_READBACK + 7'(4 * memory), words[memory]);
+            end
+            if (first_zero < 0 && words[0] == 16'h0) begin
+                first_zero = pixel;
+            end
+            expected = (first_zero < 0) ? 16'hFFFF : 16'h0000;
+            if (words[0] != expected || words[1] != expected || words[2] != expected) begin
+                step_faults++;
+                fail($sformatf("pixel %0d after the cut run: CAL0 to CAL2 0x%04h 0x%04h 0x%04h, not 0x%04h",
+                               pixel, words[0], words[1], words[2], expected));
+            end
+        end
+        check(first_zero > BIST_CUT_ADDRESS - 8 && step_faults == 0,
+              $sformatf("BIST cut by rst_n: CAL0 to CAL2 all ones below pixel %0d, all zeros from it",
+                        first_zero));
     endtask
 
     task automatic test_coeff_change();
@@ -1494,6 +1547,7 @@ module cryolite_sbe_tb;
             "upload": return 1000;
             "link_reset": return 800;
             "bist": return 600;
+            "chip_reset": return 800;
             default: return 500;
         endcase
     endfunction
