@@ -5,6 +5,8 @@ import sys
 import odb
 
 FREEZE_UTILIZATION = 0.56
+CORE_SIDE_UM = 2026.08  # 67 steps of 30.24 um, the outline fixed at RTL freeze
+DIE_SIDE_UM = 2751.84
 LOGIC_GROWTH = 1.30  # scan, clock tree and repair on top of the logic at freeze
 MAX_REGION_DENSITY = 0.45
 HALO_UM = 40.0
@@ -117,8 +119,10 @@ macro_share = macro_area / core_area
 limit = macro_share + (FREEZE_UTILIZATION - macro_share) * LOGIC_GROWTH
 utilization = (macro_area + cell_area) / core_area
 check(utilization <= limit, f"utilization {100 * utilization:.1f}% (limit {100 * limit:.1f}%)")
-square = abs(core.dx() - core.dy()) <= 1 and abs(die.dx() - die.dy()) <= 1
-check(square, f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {um(core.dx()):.2f} x {um(core.dy()):.2f} um")
+outline = all(abs(um(side) - want) < 0.005 for side, want in
+              ((core.dx(), CORE_SIDE_UM), (core.dy(), CORE_SIDE_UM), (die.dx(), DIE_SIDE_UM), (die.dy(), DIE_SIDE_UM)))
+check(outline, f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {um(core.dx()):.2f} x {um(core.dy()):.2f} um"
+      f" (specified {DIE_SIDE_UM:.2f} and {CORE_SIDE_UM:.2f})")
 
 # PADS
 pads = [inst for inst in instances if inst.getMaster().getType().startswith("PAD")]
@@ -182,6 +186,14 @@ for script in sorted(glob.glob("flow/*.tcl")):
 check(bool(settings), f"{len(settings)} routing layer settings in flow/")
 for low, high in settings:
     check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"signal routing on {low} to {high}")
+
+high_pins = 0
+for bterm in block.getBTerms():
+    if bterm.getNet() is None or bterm.getNet().getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        high_pins += sum(1 for box in bpin.getBoxes() if box.getTechLayer().getName() not in SIGNAL_LAYERS)
+check(high_pins == 0, f"{high_pins} signal port pin shapes above Metal5")
 
 high_wires = 0
 for net in block.getNets():

@@ -45,11 +45,11 @@ foreach inst [$block getInsts] {
 # CORE AND DIE
 # The core side and margin are whole numbers of 30.24 um steps, the least common multiple
 # of the site width (0.48) and the row height (3.78), so the square core holds whole rows
-# and sites.
+# and sites. The side is the step nearest to 56%, which lands just above it.
 set utilization 0.56
 set core_step 30.24
 set core_needed [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_side [expr {ceil($core_needed / $core_step) * $core_step}]
+set core_side [expr {round($core_needed / $core_step) * $core_step}]
 
 set sealring_offset 70.0
 set bondpad_depth 70.0
@@ -243,6 +243,34 @@ set pad_cells [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_bondpad -bond bondpad_70x70 $pad_cells -offset [list 5.0 [expr {-$bondpad_depth}]]
 remove_io_rows
 
+# PORT PINS
+# The bond-pad step draws each port pin on TopMetal2, above the signal layers. The pin moves
+# to the I/O cell's own Metal5 pad-pin strip under the bond pad, where its label also lands.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set strip ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "pad"} {
+            set strip [$iterm getBBox]
+        }
+    }
+    if {$strip eq ""} {
+        error "port [$bterm getName] reaches no I/O cell pad pin"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $metal5 [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
+    $bpin setPlacementStatus FIRM
+    incr moved_pins
+}
+
 # TRACKS
 # Metal1 to Metal5 use the cells' own grid, not the platform's pitches
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -262,7 +290,7 @@ set report [open $build/reports/floorplan.rpt w]
 puts $report "Standard cells (synthesized)   $cell_count cells, [format %.0f $cell_area] um2"
 puts $report "SRAMs                          [format %.0f $macro_area] um2"
 puts $report "Core side at 56% utilization   sqrt(([format %.0f $cell_area] + [format %.0f $macro_area]) / $utilization) = [format %.1f $core_needed] um"
-puts $report "Core side, whole 30.24 um steps [format %.2f $core_side] um"
+puts $report "Core side, nearest 30.24 um step [format %.2f $core_side] um"
 puts $report "Utilization at that side        [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side)}]] %"
 puts $report "Core margin                    $sealring_offset + $bondpad_depth + $pad_depth + $ring_gap rounded up = [format %.2f $core_margin] um"
 puts $report "Die side                       [format %.2f $core_side] + 2 x [format %.2f $core_margin] = [format %.2f $die_side] um"
@@ -274,6 +302,7 @@ puts $report ""
 foreach row {IO_WEST IO_NORTH IO_EAST IO_SOUTH} {
     puts $report "$row ([llength $side($row)] pads): $side($row)"
 }
+puts $report "Port pins moved to Metal5: $moved_pins"
 close $report
 
 write_db $build/2_floorplan.odb

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the planned 31,000
+cells = 62000                      # ceiling on the synthesized count
 
 [timing]
 max_delay_ns = 10.0                # crossings and asynchronous inputs, one core period
@@ -100,3 +100,21 @@ min = 45.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2160
+
+# OUTLINE
+# Fixed at RTL freeze: 56% of a 2,026.08 um square core for the frozen cell and SRAM area,
+# inside a 2,751.84 um square die.
+[[goal]]
+figure = "die_area_um2"
+min = 7572620.0
+max = 7572627.0
+
+[[goal]]
+figure = "die_width_um"
+min = 2751.83
+max = 2751.85
+
+[[goal]]
+figure = "die_height_um"
+min = 2751.83
+max = 2751.85
