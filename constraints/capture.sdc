@@ -16,3 +16,10 @@ set_case_analysis 0 [get_pins u_pad_scan_en.u_cell/p2c]
 
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] test_ports.sdc]
+
+# CAPTURE OUTPUTS
+# The chip forwards clk on tx_clk in test mode too, and the tester strobes the captured
+# outputs on tx_clk at 40% of its period, as the module FPGA does with the output link.
+set test_outputs [get_ports {tx_valid tx_data[*] irq spi_miso}]
+set_output_delay -clock tx_clk -max [expr {0.4 * [get_property [get_clocks tx_clk] period]}] $test_outputs
+set_output_delay -clock tx_clk -min 0.0 $test_outputs

@@ -16,3 +16,9 @@ set_case_analysis 1 [get_pins u_pad_scan_en.u_cell/p2c]
 
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] test_ports.sdc]
+
+# SHIFT OUTPUTS
+# The tester strobes the chain outputs on clk at 40% of the shift period.
+set test_outputs [get_ports {tx_valid tx_data[*] irq spi_miso}]
+set_output_delay -clock clk -max [expr {0.4 * $test_period}] $test_outputs
+set_output_delay -clock clk -min 0.0 $test_outputs

@@ -44,10 +44,13 @@ interface                   budget
 ``rx_data``, ``rx_valid``   valid from 0 to 4.5 ns after the rising ``rx_clk`` edge
 ``tx_data``, ``tx_valid``   the FPGA sees them valid from 0 to 5.0 ns after the rising
                             ``tx_clk`` edge at the pins, and samples on the next edge
-``spi_cs_n``, ``spi_mosi``  valid from 0 to 16 ns after the rising ``spi_sclk`` edge
-``spi_miso``                valid from 0 to 16 ns after the rising ``spi_sclk`` edge
+``spi_cs_n``, ``spi_mosi``  valid from 0 to 16 ns after the falling ``spi_sclk`` edge
+``spi_miso``                valid 16 ns before the rising ``spi_sclk`` edge that samples it
 ``irq``                     8.0 ns external budget within two ``clk`` periods
-scan, all pins              40% of the 40 ns shift period, or of the 10 ns capture period
+scan inputs                 valid from 0 to 40% of the period after the rising ``clk`` edge
+scan outputs, shift         valid from 0 to 16 ns (40% of 40 ns) after the rising ``clk`` edge
+scan outputs, capture       valid from 0 to 4 ns (40% of 10 ns) after the rising ``tx_clk``
+                            edge, as the tester strobes them on ``tx_clk``
 ==========================  =======================================================
 
 Pad ring

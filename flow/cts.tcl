@@ -83,7 +83,11 @@ set tap_buffer sg13g2_buf_4
 set tap_delay 0.12
 
 proc arrival {pin} {
-    return [get_property [sta::find_pin $pin] arrival_max_rise]
+    set found [sta::find_pin $pin]
+    if {$found eq "NULL" || $found eq ""} {
+        error "no pin $pin"
+    }
+    return [get_property $found arrival_max_rise]
 }
 
 # Mean clock arrival of the registers that drive an SRAM's functional inputs, found
@@ -276,44 +280,216 @@ foreach {gate tap gated} $moves {
 }
 close $report
 
-# FORWARDED CLOCK
-# tx_clk leaves through a pad that rises about 1 ns slower than a data pad falls, so with
-# its gate clocked like the tx registers, tx_clk came 0.26 ns too late for hold at the
-# fast corner. Judged one corner at a time, each nanosecond that the gate's clock comes
-# ahead of the tx registers gave about 0.25 ns of hold at the fast corner and took 0.85 ns
-# of setup at the slow one, so the gate is clocked 3.2 ns ahead. Delay cells on the data
-# pins served hold too, but left nothing of the 4 ns output budget in capture mode.
-# The gate also drove the pad's input and about a millimetre of wire, a 1.5 ns edge, so
-# a strong buffer beside the gate takes that load.
-set tx_clock_lead 3.2
+# PORT BRANCHES
+# The registers on the pad paths sit beside their pads (placement stage). Each group is
+# clocked from a branch of its own, a root buffer and a leaf buffer for every eight
+# registers, hung on the tree buffer that brings the group to the mean arrival of its
+# domain. Port budgets count from that mean, and sign-off holds port registers within
+# 0.5 ns of it.
+source [file join [file dirname [info script]] port_cells.tcl]
+
+proc centroid {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+proc clock_buffer {name master location net} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $::block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc tap_pool {pattern} {
+    set pool {}
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [string match $pattern [$net getName]]} {
+            lappend pool $inst
+        }
+    }
+    if {[llength $pool] == 0} {
+        error "no clock tree buffers on $pattern"
+    }
+    return $pool
+}
+proc pick_tap {pool x y target loads {current ""}} {
+    set best ""
+    set best_cost 1e9
+    foreach inst $pool {
+        set extra [expr {$inst eq $current ? 0 : $loads}]
+        if {[info exists ::reserved($inst)]} {
+            incr extra $::reserved($inst)
+        }
+        if {[llength [[[$inst findITerm X] getNet] getITerms]] + $extra > 9} {
+            continue
+        }
+        set late [arrival [$inst getName]/X]
+        lassign [$inst getLocation] tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+        set cost [expr {abs($late + 0.00015 * $distance - $target) + 0.0002 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "no free clock tree buffer for a branch at [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
+    }
+    return $best
+}
+# Registers are taken in order along their pad side, eight to a leaf
+proc build_branch {name registers target pool {early {}}} {
+    set along {}
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        lappend along [list [expr {$x + $y}] $inst]
+    }
+    set ordered [lmap pair [lsort -integer -index 0 $along] {lindex $pair 1}]
+    set groups {}
+    set count [expr {([llength $ordered] + 7) / 8}]
+    set size [expr {([llength $ordered] + $count - 1) / $count}]
+    for {set index 0} {$index < [llength $ordered]} {incr index $size} {
+        lappend groups [lrange $ordered $index [expr {$index + $size - 1}]]
+    }
+    lassign [centroid $registers] x y
+    set loads [expr {1 + [llength $early]}]
+    set tap [pick_tap $pool $x $y [expr {$target - 0.45}] $loads]
+    set tap_net [[$tap findITerm X] getNet]
+    if {[llength $groups] == 1} {
+        set root [clock_buffer ${name}_leaf_0 sg13g2_buf_8 [list $x $y] $tap_net]
+        set leaves [list $root]
+    } else {
+        set root [clock_buffer ${name}_root sg13g2_buf_16 [list $x $y] $tap_net]
+        set leaves {}
+        foreach group $groups {
+            lappend leaves [clock_buffer ${name}_leaf_[llength $leaves] sg13g2_buf_8 \
+                [centroid $group] [[$root findITerm X] getNet]]
+        }
+    }
+    foreach leaf $leaves group $groups {
+        foreach inst $group {
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
+        }
+    }
+
+    set loads [list [$root findITerm A]]
+    foreach inst $early {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $tap_net
+        lappend loads [$inst findITerm CLK]
+    }
+    lappend ::branches [list $name $registers $loads $target $x $y $pool $tap]
+}
+# Once the branches are legalized, each one's own delay is measured and its tap chosen again
+proc retap_branches {} {
+    set moves {}
+    foreach branch $::branches {
+        lassign $branch name registers loads target x y pool tap
+        set branch_delay [expr {[mean_arrival $registers] - [arrival [$tap getName]/X]}]
+        set new_tap [pick_tap $pool $x $y [expr {$target - $branch_delay}] [llength $loads] $tap]
+        if {$new_tap ne $tap} {
+            incr ::reserved($new_tap) [llength $loads]
+        }
+        lappend moves [list $name $registers $loads $target $new_tap]
+    }
+    # Arrivals are read only between edits, so every tap is chosen before any moves
+    foreach move $moves {
+        lassign $move name registers loads target tap
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect [[$tap findITerm X] getNet]
+        }
+    }
+    estimate_parasitics -placement
+    set report {}
+    foreach move $moves {
+        lassign $move name registers loads target tap
+        lappend report [format "%-16s %-30s registers %7.3f ns, domain mean %7.3f ns" $name [$tap getName] \
+            [mean_arrival $registers] $target]
+    }
+    return $report
+}
+
+set clock_mean [mean_arrival [clock_sinks $clock_root]]
+set clock_pool [tap_pool *core_clk*]
+set branches {}
+
+# Output link, its forwarded clock and the irq register. The tx_clk gate hangs on the
+# branch's input, so that it leads the tx registers by the branch's own delay, and the
+# tx_clk pad's slower rise is left to hold repair one corner at a time.
+set tx_registers {}
+foreach port [concat tx_valid [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat tx_data\[$bit\]}]] {
+    lappend tx_registers [lindex [output_path [pad_of $port]] end]
+}
 set tx_gate [$block findInst u_core.u_frame_tx.u_tx_clock_gate.u_cell]
 lassign [$tx_gate getLocation] gate_x gate_y
 insert_buffer -net core_tx_clk -buffer_cell sg13g2_buf_16 -buffer_name tx_clock_buffer \
     -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu) + 3.78}]]
+estimate_parasitics -placement
+build_branch tx_branch $tx_registers $clock_mean $clock_pool [list $tx_gate]
 
-set total 0.0
-set count 0
-foreach port [get_ports {tx_valid tx_data[*]}] {
-    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
-        if {[string match sg13g2_IOPadOut* [[[$iterm getInst] getMaster] getName]]} {
-            set register [driving_register [[$iterm getInst] findITerm c2p]]
-            if {$register eq ""} {
-                error "no register found behind [get_full_name $port]"
-            }
-            set total [expr {$total + [arrival [$register getName]/CLK]}]
-            incr count
+set irq_register [lindex [output_path [pad_of irq]] end]
+build_branch irq_branch [list $irq_register] $clock_mean $clock_pool
+
+# Input link, one branch for each pad side
+set rx_mux [$block findInst u_core.u_rx_clock_mux.u_cell]
+set rx_net [[$rx_mux findITerm X] getNet]
+set rx_mean [mean_arrival [clock_sinks $rx_net]]
+set rx_pool [tap_pool *[$rx_net getName]*]
+foreach side {west north} {
+    set registers {}
+    foreach port [concat rx_valid [lmap bit [lsearch -all [lrepeat 32 x] x] {string cat rx_data\[$bit\]}]] {
+        set pad [pad_of $port]
+        if {[side_of $pad] eq $side} {
+            lappend registers {*}[input_registers $pad]
         }
     }
+    build_branch rx_${side}_branch $registers $rx_mean $rx_pool
 }
-set tx_registers [expr {$total / $count}]
-set tx_tap [best_tap $gate_x $gate_y [expr {$tx_registers - $tx_clock_lead}]]
-[$tx_gate findITerm CLK] disconnect
-[$tx_gate findITerm CLK] connect [[$tx_tap findITerm X] getNet]
+
 detailed_placement
+global_connect
 estimate_parasitics -placement
+set branch_report [retap_branches]
+
+# TEST CLOCK TAPS
+# In test mode clk reaches the link and SPI domains through their clock muxes. Each mux's
+# test input hangs on the clk tree buffer that brings that domain's port registers to the
+# clk mean, as in functional mode they sit at their own domain's mean.
+set mux_moves {}
+foreach {domain mux_name} {rx u_core.u_rx_clock_mux.u_cell spi u_core.u_spi_clock_mux.u_cell} {
+    set mux [$block findInst $mux_name]
+    set mux_delay [expr {[mean_arrival [clock_sinks [[$mux findITerm X] getNet]]] - [arrival $mux_name/A0]}]
+    lassign [$mux getLocation] mux_x mux_y
+    set tap [pick_tap $clock_pool $mux_x $mux_y [expr {$clock_mean - $mux_delay}] 1]
+    incr reserved($tap)
+    lappend mux_moves $domain $mux $tap $mux_delay
+}
+foreach {domain mux tap mux_delay} $mux_moves {
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect [[$tap findITerm X] getNet]
+}
+estimate_parasitics -placement
+foreach {domain mux tap mux_delay} $mux_moves {
+    lappend branch_report [format "%-16s %-30s A1 at %7.3f ns, domain %7.3f ns after A0, clk mean %7.3f ns" \
+        ${domain}_test [$tap getName] [arrival [$mux getName]/A1] $mux_delay $clock_mean]
+}
+
 set report [open $build/reports/cts_clock_taps.rpt a]
-puts $report [format "%-6s %-22s %10.3f %10.3f %8.3f" tx_clk [$tx_tap getName] $tx_registers \
-    [arrival [$tx_gate getName]/CLK] [expr {$tx_registers - [arrival [$tx_gate getName]/CLK]}]]
+puts $report [join $branch_report \n]
 close $report
 
 # CONSTRAINTS AFTER THE TREE
@@ -391,24 +567,28 @@ set fast_views {fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 
 # TEST MODES
 # With test_mode high the rx_clk and spi_sclk domains run on clk, so their crossings
-# become register paths with hold checks. Each test mode gets a hold repair of its own.
-# Port paths are left to the port budgets of the SDC.
+# become register paths with hold checks. Each test mode gets a hold repair of its own,
+# with the test inputs' paths delayed first. Output paths count from tx_clk in capture
+# mode and are repaired below with one corner loaded.
 set sdc_dir [file dirname $::env(FUNC_SDC)]
+set flow_dir [file dirname [info script]]
 foreach mode {capture shift} {
     set lines [list "define_corners slow fast"]
     lappend lines {*}[liberty_lines [concat $slow_views $fast_views]]
     lappend lines \
+        "source $flow_dir/port_hold.tcl" \
         "read_db $build/5_1_cts.odb" \
         "set ::clock_tree_built 1" \
         "read_sdc $sdc_dir/$mode.sdc" \
         "source $platform/setRC.tcl" \
         "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
         "estimate_parasitics -placement" \
-        "set_false_path -hold -from \[all_inputs -no_clocks\]" \
         "set_false_path -hold -to \[all_outputs\]" \
         "set out \[open $build/reports/cts_summary.rpt a\]" \
-        "puts \$out \"== $mode mode, register paths, hold before and after its repair\"" \
+        "puts \$out \"== $mode mode, hold before and after its repair\"" \
         "foreach corner {slow fast} { puts \$out \"\$corner hold WNS \[format %.3f \[sta::worst_slack -min -scene \$corner\]\]\" }" \
+        "puts \$out \"input delay cells \[delay_input_paths cts_${mode}_input_delay\]\"" \
+        "estimate_parasitics -placement" \
         "repair_timing -hold -hold_margin 0.05" \
         "detailed_placement" \
         "global_connect" \
@@ -420,20 +600,40 @@ foreach mode {capture shift} {
 }
 
 # FORWARDED CLOCK PER CORNER
-# The tx ports are judged with one corner loaded at a time
-foreach views [list $slow_views $fast_views] {
+# Paths against tx_clk are judged with one corner loaded at a time. Hold is repaired at
+# the fast corner in each mode that times outputs against tx_clk, and setup is reported
+# at the slow one.
+foreach {mode views action} [list \
+        func $fast_views repair capture $fast_views repair \
+        func $slow_views report capture $slow_views report] {
     set corner [lindex $views 0]
+    set rpt $build/reports/cts_tx_clk_${mode}_$corner.rpt
     set lines [list "define_corners $corner"]
     lappend lines {*}[liberty_lines $views]
     lappend lines \
         "read_db $build/5_1_cts.odb" \
         "set ::clock_tree_built 1" \
-        "read_sdc $::env(FUNC_SDC)" \
+        "read_sdc $sdc_dir/$mode.sdc" \
         "source $platform/setRC.tcl" \
+        "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
         "estimate_parasitics -placement" \
-        "set ports \[get_ports {tx_valid tx_data\[*\]}\]" \
-        "report_checks -path_delay min_max -to \$ports -format full_clock_expanded -digits 3 > $build/reports/cts_tx_clk_$corner.rpt" \
-        "report_checks -path_delay max -to \$ports -group_path_count 17 -format end -digits 3 >> $build/reports/cts_tx_clk_$corner.rpt" \
-        "report_checks -path_delay min -to \$ports -group_path_count 17 -format end -digits 3 >> $build/reports/cts_tx_clk_$corner.rpt"
-    session tx_clk_$corner $lines
+        "set ports \[get_ports {tx_valid tx_data\[*\] irq spi_miso}\]" \
+        "report_checks -path_delay min_max -to \$ports -format full_clock_expanded -digits 3 > $rpt"
+    if {$action eq "repair"} {
+        lappend lines \
+            "source $flow_dir/port_hold.tcl" \
+            "set block \[ord::get_db_block\]" \
+            "set out \[open $build/reports/cts_summary.rpt a\]" \
+            "puts \$out \"$mode mode, $corner corner: output delay cells \[delay_output_paths cts_${mode}_output_delay 0.1\]\"" \
+            "close \$out" \
+            "detailed_placement" \
+            "global_connect" \
+            "estimate_parasitics -placement" \
+            "write_db $build/5_1_cts.odb" \
+            "report_checks -path_delay min_max -to \$ports -format full_clock_expanded -digits 3 >> $rpt"
+    }
+    lappend lines \
+        "report_checks -path_delay max -to \$ports -group_path_count 20 -format end -digits 3 >> $rpt" \
+        "report_checks -path_delay min -to \$ports -group_path_count 20 -format end -digits 3 >> $rpt"
+    session tx_clk_${mode}_$corner $lines
 }

@@ -175,44 +175,58 @@ proc time_modes {odb stem} {
 extract $build/5_3_route.odb route
 set before [time_modes $build/5_3_route.odb route]
 
-# TEST MODES
+# TEST MODES AND FORWARDED CLOCK
 # With test_mode high the rx_clk and spi_sclk domains run on clk, so their crossings are
-# register paths with hold checks. Each test mode repairs hold in a session of its own.
-# Paths from the ports are left out. The test inputs have no hold budget at the pin while
-# clk reaches the link and SPI input registers 1 to 2 ns later through its pad and tree,
-# which is a matter for the test timing and not for delay cells. The filler comes out
-# here and goes back after routing.
+# register paths with hold checks. Each test mode repairs hold in a session of its own,
+# with delay cells first on the test inputs' register pins. Paths against tx_clk are
+# repaired with the fast corner alone loaded, since with both loaded the generated
+# clock takes the slow latency. The filler comes out here and goes back after routing.
 set steps $work/steps.rpt
 file delete $steps
 set input $build/5_3_route.odb
-foreach mode {shift capture} {
-    set output $work/$mode.odb
+set flow_dir [file dirname [info script]]
+foreach {step mode views exclusions} [list \
+        shift shift [concat $slow_views $fast_views] {"set_false_path -hold -to \[all_outputs\]"} \
+        capture capture [concat $slow_views $fast_views] {"set_false_path -hold -to \[all_outputs\]"} \
+        tx_func func $fast_views {} \
+        tx_capture capture $fast_views {}] {
+    set output $work/$step.odb
     file delete $output
-    set lines [list "define_corners slow fast"]
-    lappend lines {*}[liberty_lines [concat $slow_views $fast_views]]
+    set corners [lmap {corner stdcell io sram} $views {set corner}]
+    set lines [list "define_corners $corners"]
+    lappend lines {*}[liberty_lines $views]
     lappend lines \
         "source $procedures" \
+        "source $flow_dir/port_hold.tcl" \
         "read_db $input" \
         "set block \[ord::get_db_block\]" \
         "set ::clock_tree_built 1" \
         "read_sdc $sdc_dir/$mode.sdc" \
-        "source $platform/setRC.tcl" \
-        "read_spef -corner slow $work/route_slow.spef" \
-        "read_spef -corner fast $work/route_fast.spef" \
+        "source $platform/setRC.tcl"
+    foreach corner $corners {
+        lappend lines "read_spef -corner $corner $work/route_$corner.spef"
+    }
+    lappend lines \
         "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
         "set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5" \
         "set_global_routing_layer_adjustment Metal2 0.65" \
         "set_global_routing_layer_adjustment Metal3 0.5" \
         "set_global_routing_layer_adjustment Metal4 0.15" \
         "set_global_routing_layer_adjustment Metal5 0.15" \
-        "set_false_path -hold -from \[all_inputs -no_clocks\]" \
-        "set_false_path -hold -to \[all_outputs\]" \
+        {*}$exclusions \
         "remove_fillers" \
         "set cells \[cell_count\]" \
-        "set hold_before \[list \[sta::worst_slack -min -scene slow\] \[sta::worst_slack -min -scene fast\]\]" \
+        "set hold_before \[lmap corner {$corners} {sta::worst_slack -min -scene \$corner}\]" \
         "set pins \[net_pins\]" \
         "set state \[placement_state\]" \
-        "global_route -start_incremental" \
+        "global_route -start_incremental"
+    if {$mode ne "func"} {
+        lappend lines "delay_input_paths eco_${step}_input_delay"
+    }
+    if {[llength $corners] == 1} {
+        lappend lines "delay_output_paths eco_${step}_output_delay 0.05"
+    }
+    lappend lines \
         "repair_timing -hold -hold_margin 0.05 -skip_pin_swap" \
         "set locked \[lock_unchanged \$state\]" \
         "detailed_placement" \
@@ -220,13 +234,14 @@ foreach mode {shift capture} {
         "check_placement" \
         "set rerouted \[destroy_changed_wires \$pins\]" \
         "global_route -end_incremental" \
+        "set hold_after \[lmap corner {$corners} {sta::worst_slack -min -scene \$corner}\]" \
         "set out \[open $steps a\]" \
-        "puts \$out \[format {%-8s %7d %7d %9d %8.3f %8.3f %8.3f %8.3f} $mode \$cells \[cell_count\] \$rerouted {*}\$hold_before \[sta::worst_slack -min -scene slow\] \[sta::worst_slack -min -scene fast\]\]" \
+        "puts \$out \[format {%-10s %-9s %7d %7d %9d %s -> %s} $step [join $corners +] \$cells \[cell_count\] \$rerouted \[lmap value \$hold_before {format %.3f \$value}\] \[lmap value \$hold_after {format %.3f \$value}\]\]" \
         "close \$out" \
         "write_db $output"
-    session $mode $lines
+    session $step $lines
     if {![file exists $output]} {
-        error "$mode hold repair wrote no database, see $build/logs/eco_$mode.log"
+        error "$step hold repair wrote no database, see $build/logs/eco_$step.log"
     }
     set input $output
 }
@@ -265,6 +280,9 @@ set hold_before [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min
 set pins [net_pins]
 set state [placement_state]
 global_route -start_incremental
+# Long nets that detailed routing made slower than the global estimate break the slew
+# and capacitance limits, and are buffered or resized here with the extracted parasitics.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 set locked [lock_unchanged $state]
@@ -274,8 +292,9 @@ check_placement -verbose
 set rerouted [destroy_changed_wires $pins]
 global_route -end_incremental
 set out [open $steps a]
-puts $out [format {%-8s %7d %7d %9d %8.3f %8.3f %8.3f %8.3f} func $cells [cell_count] $rerouted \
-    {*}$hold_before [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+puts $out [format {%-10s %-9s %7d %7d %9d %s -> %s} func slow+fast $cells [cell_count] $rerouted \
+    [lmap value $hold_before {format %.3f $value}] \
+    [list [format %.3f [sta::worst_slack -min -scene slow]] [format %.3f [sta::worst_slack -min -scene fast]]]]
 close $out
 
 # DETAILED ROUTE
@@ -338,13 +357,12 @@ foreach mode {func shift capture} {
 }
 puts $report ""
 puts $report "Repair steps, hold WNS in the repair session (nets added by an earlier step have no extracted parasitics)"
-puts $report [format {%-8s %7s %7s %9s %8s %8s %8s %8s} step cells_in cells_out rerouted \
-    slow_in fast_in slow_out fast_out]
+puts $report [format {%-10s %-9s %7s %7s %9s %s} step corners cells_in cells_out rerouted "hold WNS before -> after"]
 set in [open $steps]
 set text [read $in]
 close $in
 puts -nonewline $report $text
-puts $report "Cells added          [expr {[cell_count] - [lindex [split $text \n] 0 1]}]"
+puts $report "Cells added          [expr {[cell_count] - [lindex [split $text \n] 0 2]}]"
 puts $report ""
 puts $report "Routing violations   $violations"
 puts $report "Antenna violations   $antennas (after $rounds repair rounds)"

@@ -106,7 +106,7 @@ set_false_path -to [get_ports {tx_valid tx_data[*]}]
 timing_summary $summary "after global route"
 
 # REPAIR WITH ROUTE PARASITICS
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental

@@ -18,6 +18,64 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
+# PORT REGISTERS
+# The link, irq and forwarded-clock registers are placed beside their pads and held there
+# through global placement, so that the wire from register to pad stays short and the
+# clock tree stage can clock each group from a branch of its own. Cells between a
+# register and an output pad (the scan muxes on tx_data[7:0]) go with it.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+source [file join [file dirname [info script]] port_cells.tcl]
+# Cells go in a line from the core edge inwards, level with the pad's centre
+proc place_by_pad {pad cells} {
+    set box [$pad getBBox]
+    set site [expr {round(0.48 * $::dbu)}]
+    set row [expr {round(3.78 * $::dbu)}]
+    set margin [expr {round(2.4 * $::dbu)}]
+    set side [side_of $pad]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset $margin
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        switch $side {
+            east {
+                set x [expr {[$::core xMax] - $offset - $width}]
+                set y $centre_y
+            }
+            west {
+                set x [expr {[$::core xMin] + $offset}]
+                set y $centre_y
+            }
+            north {
+                set x [expr {$centre_x + $offset - $margin}]
+                set y [expr {[$::core yMax] - 2 * $row}]
+            }
+            south {
+                set x [expr {$centre_x + $offset - $margin}]
+                set y [expr {[$::core yMin] + $row}]
+            }
+        }
+        set x [expr {[$::core xMin] + (($x - [$::core xMin]) / $site) * $site}]
+        set y [expr {[$::core yMin] + (($y - [$::core yMin]) / $row) * $row}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend ::port_cells $inst
+        set offset [expr {$offset + $width + $site}]
+    }
+}
+
+set port_cells {}
+foreach port [concat tx_valid irq spi_miso [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat tx_data\[$bit\]}]] {
+    set pad [pad_of $port]
+    place_by_pad $pad [output_path $pad]
+}
+place_by_pad [pad_of tx_clk] [list [$block findInst u_core.u_frame_tx.u_tx_clock_gate.u_cell]]
+foreach port [concat rx_valid [lmap bit [lsearch -all [lrepeat 32 x] x] {string cat rx_data\[$bit\]}]] {
+    set pad [pad_of $port]
+    place_by_pad $pad [input_registers $pad]
+}
+
 # GLOBAL PLACEMENT
 # A low target density spreads the logic over every free region, since the architecture
 # holds each region under 45% before the clock tree. Routability mode is left off: the
@@ -25,6 +83,9 @@ set block [ord::get_db_block]
 # mode took most of the stage's 17 minutes.
 global_placement -density 0.42 -timing_driven
 write_db $build/4_1_gpl.odb
+foreach inst $port_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -73,7 +134,6 @@ proc sram_box {unit} {
     }
     error "no SRAM instance for $unit"
 }
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr {40 * $dbu}]
 set core [$block getCoreArea]
 set west_end [expr {[[sram_box fb0] xMin] - $halo}]
