@@ -47,14 +47,14 @@ pdn: floorplan
 	$(call stage,pdn,flow/pdn.tcl $(BUILD)/2_floorplan.odb,$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,flow/place.tcl $(BUILD)/3_pdn.odb $(FUNC_SDC),$(BUILD)/4_2_dpl.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/place.tcl flow/port_cells.tcl $(BUILD)/3_pdn.odb $(FUNC_SDC),$(BUILD)/4_2_dpl.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,placed_image,flow/placed_image.py $(BUILD)/4_2_dpl.def,$(BUILD)/reports/placed.png,$(KLAYOUT_PYTHON) flow/placed_image.py $(BUILD)/4_2_dpl.def $(BUILD)/reports/placed.png)
 
 scan: place
 	$(call stage,scan,flow/scan.tcl $(BUILD)/4_2_dpl.odb,$(BUILD)/4_3_scan.odb,$(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call stage,cts,flow/cts.tcl $(BUILD)/4_3_scan.odb $(wildcard constraints/*.sdc),$(BUILD)/5_1_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/port_cells.tcl flow/port_hold.tcl $(BUILD)/4_3_scan.odb $(wildcard constraints/*.sdc),$(BUILD)/5_1_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 global_route: cts
 	$(call stage,global_route,flow/global_route.tcl $(BUILD)/5_1_cts.odb $(FUNC_SDC),$(BUILD)/5_2_grt.odb,$(OPENROAD) flow/global_route.tcl)
@@ -63,7 +63,7 @@ detail_route: global_route
 	$(call stage,detail_route,flow/detail_route.tcl $(BUILD)/5_2_grt.odb,$(BUILD)/5_3_route.odb,$(OPENROAD) flow/detail_route.tcl)
 
 eco: detail_route
-	$(call stage,eco,flow/eco.tcl $(BUILD)/5_3_route.odb $(wildcard constraints/*.sdc),$(BUILD)/5_4_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,flow/eco.tcl flow/port_hold.tcl $(BUILD)/5_3_route.odb $(wildcard constraints/*.sdc),$(BUILD)/5_4_eco.odb,$(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,flow/finish.tcl $(BUILD)/5_4_eco.odb $(FUNC_SDC),$(BUILD)/6_final.odb,$(OPENROAD) flow/finish.tcl)
@@ -95,6 +95,21 @@ xprop:
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-signoff: gds
+signoff: gds views
 	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff.sh
 
+# HAND-OFF VIEWS
+.PHONY: views pad_list
+views: gds
+	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/views.sh
+
+# RUN=name puts the run's name in the list's first line.
+pad_list: finish
+	openroad -no_init -no_splash -exit -python scripts/pad_list.py $(BUILD)/6_final.odb doc/interface.rst doc/pad_list.csv $(if $(RUN),--run $(RUN))
+
+# PICTURES
+# RUN=name puts the run's name in the title line.
+.PHONY: layout_picture
+layout_picture: finish
+	@mkdir -p $(BUILD)/reports
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/6_final.def $(BUILD)/reports/layout.png $(if $(RUN),--run $(RUN))
