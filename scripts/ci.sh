@@ -10,11 +10,19 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-step() {
+# A step runs in the background with its own log and leaves its exit code beside it
+start() {
     local name=$1
     shift
     echo "=== $name: $*"
-    if "$@" >"$build/$name.log" 2>&1; then
+    rm -f "$build/$name.rc"
+    ( "$@" >"$build/$name.log" 2>&1; echo $? >"$build/$name.rc" ) &
+}
+
+finish() {
+    local name=$1
+    wait
+    if [ "$(cat "$build/$name.rc" 2>/dev/null)" = "0" ]; then
         echo "ok: $name"
         passed=$((passed + 1))
     else
@@ -24,13 +32,23 @@ step() {
     fi
 }
 
+# RTL CHECKS BESIDE THE FLOW
+# The simulations and the flow through placement run side by side, the flow on most cores.
+sim_threads=$(( threads > 4 ? threads / 2 : 2 ))
+start model python3 -m pytest -q model
+start function bash -c "signoff run signoff/cryolite_sbe.toml --only lock,design,bench,coverage,mutants --out $build/function -j $sim_threads | tee $build/function_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/function_signoff.log"
+start xprop env BUILD=$build/xprop bash scripts/xprop_sim.sh
+start flow make place BUILD=$build/flow THREADS=$threads
+for name in model function xprop flow; do
+    finish $name
+done
 
-step model python3 -m pytest -q model
-step function bash -c "signoff run signoff/cryolite_sbe.toml --only lock,design,bench,coverage,mutants --out $build/function -j $threads | tee $build/last_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/last_signoff.log"
-step flow make place BUILD=$build/flow THREADS=$threads
-step early bash -c "signoff run signoff/cryolite_sbe.toml --early $build/flow/4_2_dpl.odb --out $build/early -j $threads | tee $build/last_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/last_signoff.log"
-step floorplan make check_floorplan BUILD=$build/flow
-step xprop env BUILD=$build/xprop bash scripts/xprop_sim.sh
+# PLACED DATABASE
+start early bash -c "signoff run signoff/cryolite_sbe.toml --early $build/flow/4_2_dpl.odb --out $build/early -j $threads | tee $build/early_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/early_signoff.log"
+start floorplan make check_floorplan BUILD=$build/flow
+for name in early floorplan; do
+    finish $name
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
