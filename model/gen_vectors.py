@@ -148,7 +148,19 @@ def write_hex(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def write_case(folder, name, frames, coeffs, cal, entries, description, uploads=()):
+def upload_line(pixel, words):
+    return f"{pixel:03x}" + "".join(f"{word:016x}" for word in reversed(words))
+
+
+def pack_coeffs(coeffs):
+    return sum(value << (12 * index) for index, value in enumerate(coeffs))
+
+
+# Uploads before frame 0 go to uploads.hex. A schedule gives each frame its own coefficient
+# set (coeff_schedule.hex) and timed uploads as (first frame that uses them, pixel, words)
+# (upload_schedule.hex).
+def write_case(folder, name, frames, coeffs, cal, entries, description, uploads=(),
+               coeff_sets=None, timed_uploads=()):
     folder = folder / name
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "cal0.hex", cal[0], 16)
@@ -160,20 +172,35 @@ def write_case(folder, name, frames, coeffs, cal, entries, description, uploads=
     if uploads:
         lines = []
         for pixel, words in uploads:
-            lines.append(f"{pixel:03x}" + "".join(f"{word:016x}" for word in reversed(words)))
+            lines.append(upload_line(pixel, words))
             for index in range(3):
                 active[index][pixel] = words[index]
         (folder / "uploads.hex").write_text("".join(line + "\n" for line in lines))
+
+    if coeff_sets is None:
+        coeff_sets = [coeffs] * len(frames)
+    else:
+        if len(coeff_sets) != len(frames) or coeff_sets[0] != coeffs:
+            raise RuntimeError(f"{name}: the schedule needs one set per frame, frame 0 with coeffs.hex")
+        write_hex(folder / "coeff_schedule.hex", [pack_coeffs(values) for values in coeff_sets], 30)
+    if timed_uploads:
+        lines = [f"{frame:02x}" + upload_line(pixel, words) for frame, pixel, words in timed_uploads]
+        (folder / "upload_schedule.hex").write_text("".join(line + "\n" for line in lines))
 
     table = log_table(entries)
     activity = Activity()
     words_in = []
     words_out = []
-    for counts in frames:
+    for frame, counts in enumerate(frames):
+        for first_frame, pixel, words in timed_uploads:
+            if first_frame == frame:
+                for index in range(3):
+                    active[index][pixel] = words[index]
+        frame_coeffs = coeff_sets[frame]
         words_in += model.encode_frame(counts)
-        results, crc = model.process_frame(counts, coeffs, *active, entries)
+        results, crc = model.process_frame(counts, frame_coeffs, *active, entries)
         words_out += results + [crc]
-        trace_frame(counts, coeffs, active, table, entries, activity)
+        trace_frame(counts, frame_coeffs, active, table, entries, activity)
     write_hex(folder / "frames_in.hex", words_in, 8)
     write_hex(folder / "frames_out.hex", words_out, 4)
 
@@ -197,36 +224,97 @@ def write_case(folder, name, frames, coeffs, cal, entries, description, uploads=
 # VIRUS
 
 VIRUS_COEFFS = [0x0A5, 0x05A, 0x336, 0x0C9, 0x43A, 0x8C5, 0x04B, 0x0B4, 0x02D, 0x0D2]
+VIRUS_FRAMES = 6
+VIRUS_WINDOW_FRAMES = range(1, 5)   # frames processed inside the bench's power window
+VIRUS_COMPLEMENT_FRAME = 2
+
+# SPI plan of one frame period, as the bench runs it. A write takes 40 spi_sclk periods
+# (160 core cycles) with its spacing, so a period holds 13 of them after the irq clear.
+# Write k of a period comes about 150 + 160 k cycles after the burst end, by which time the
+# fetches of pixels up to 80 k are over.
+SPI_WRITES_PER_PERIOD = 12
+PIXELS_PER_WRITE = 80
+
+
+def virus_coeff_sets():
+    complement = [~value & 0xFFF for value in VIRUS_COEFFS]
+    return [complement if frame == VIRUS_COMPLEMENT_FRAME else VIRUS_COEFFS
+            for frame in range(VIRUS_FRAMES)]
+
+
+def virus_uploads(generator, coeff_sets):
+    # Every CAL_WRITE of the run writes the same staged words, so that each costs one access.
+    words = [generator.getrandbits(64) for _ in range(3)]
+    uploads = []
+    used = set()
+    for period in range(VIRUS_FRAMES - 1):
+        changed = sum(old != new for old, new in zip(coeff_sets[period], coeff_sets[period + 1]))
+        coefficient_writes = changed + 1 if changed else 0
+        for write in range(coefficient_writes, SPI_WRITES_PER_PERIOD):
+            pixel = PIXELS_PER_WRITE * write + generator.randrange(16)
+            while pixel in used:
+                pixel = PIXELS_PER_WRITE * write + generator.randrange(16)
+            used.add(pixel)
+            uploads.append((period + 1, pixel, words))
+    return uploads
 
 
 def virus_case(output, entries):
     generator = random.Random(4501)
     cal = [[generator.getrandbits(64) for _ in range(PIXELS)] for _ in range(3)]
     frames = []
-    for _ in range(6):
+    for _ in range(VIRUS_FRAMES):
         frames.append([tuple(generator.getrandbits(16) for _ in range(4)) for _ in range(PIXELS)])
+    coeff_sets = virus_coeff_sets()
+    uploads = virus_uploads(generator, coeff_sets)
 
     description = [
         "Power-virus workload: pseudo-random counts, calibration random over the full",
-        "16-bit ranges, coefficients spread over all twelve bits.",
+        "16-bit ranges, coefficients spread over all twelve bits. Frame 2 uses the bitwise",
+        "complement of the coefficient set, loaded into the shadow registers during frame 1",
+        "and applied at its hand-over, and frame 3 goes back to the first set. CAL_WRITEs",
+        "during frames 0 to 4 each rewrite a pixel whose fetch in that frame is over, for",
+        "the next frame.",
+        f"CAL_WRITEs during frames 1 to 4: "
+        f"{sum(frame - 1 in VIRUS_WINDOW_FRAMES for frame, _, _ in uploads)} of {len(uploads)}",
     ]
-    activity, _ = write_case(output, "virus", frames, VIRUS_COEFFS, cal, entries, description)
+    activity, _ = write_case(output, "virus", frames, VIRUS_COEFFS, cal, entries, description,
+                             coeff_sets=coeff_sets, timed_uploads=uploads)
 
     stuck = {name: activity.stuck_bits(name)
              for name in ("matrix", "difference", "neighbour sum", "count")}
     for name, mask in stuck.items():
         if mask:
             raise RuntimeError(f"virus: {name} bits {mask:#x} never toggle")
-    ones = 0
-    zeros = 0
-    for value in VIRUS_COEFFS:
-        ones |= value
-        zeros |= ~value & 0xFFF
-    if ones & zeros != 0xFFF:
-        raise RuntimeError("virus: a coefficient bit is the same in all ten")
+    for index in range(len(VIRUS_COEFFS)):
+        values = {coeff_sets[frame][index] for frame in VIRUS_WINDOW_FRAMES}
+        ones = 0
+        zeros = 0
+        for value in values:
+            ones |= value
+            zeros |= ~value & 0xFFF
+        if ones & zeros != 0xFFF:
+            raise RuntimeError(f"virus: coefficient {index} keeps a bit in frames 1 to 4")
+
+    # An upload that lands one frame early or late must change a result the bench checks.
+    # Each pixel is uploaded once, so its words before the upload are the preload.
+    table = log_table(entries)
+    for first_frame, pixel, words in uploads:
+        preload = [{pixel: cal[index][pixel]} for index in range(3)]
+        uploaded = [{pixel: words[index]} for index in range(3)]
+        for frame in (first_frame - 1, first_frame):
+            counts = frames[frame]
+            window = model.neighbours(counts, pixel)
+            old = pixel_output(counts[pixel], window, coeff_sets[frame], preload, pixel, table,
+                               entries)
+            new = pixel_output(counts[pixel], window, coeff_sets[frame], uploaded, pixel, table,
+                               entries)
+            if old == new:
+                raise RuntimeError(f"virus: the upload of pixel {pixel} does not show in frame {frame}")
     with open(output / "virus" / "info.txt", "a") as info:
         info.write("every bit of M (16), ref - L (17), neighbour sum (18) and count (16) "
                    "takes both values\n")
+        info.write("every bit of the ten coefficients takes both values in frames 1 to 4\n")
 
 
 # EDGES

@@ -256,7 +256,15 @@ def read_case(folder):
             case["entries"] = int(line.split()[-1])
     uploads = folder / "uploads.hex"
     case["uploads"] = read_hex(uploads) if uploads.exists() else []
+    schedule = folder / "coeff_schedule.hex"
+    case["coeff_sets"] = [unpack_coeffs(value) for value in read_hex(schedule)] if schedule.exists() else []
+    schedule = folder / "upload_schedule.hex"
+    case["timed_uploads"] = read_hex(schedule) if schedule.exists() else []
     return case
+
+
+def unpack_coeffs(value):
+    return [(value >> (12 * index)) & 0xFFF for index in range(len(COEFF_NAMES))]
 
 
 def apply_upload(line_value, cal0, cal1, cal2):
@@ -274,14 +282,23 @@ def check_case(folder):
 
     frames = len(case["frames_in"]) // FRAME_WORDS
     failures = 0
+    if case["coeff_sets"] and (len(case["coeff_sets"]) != frames
+                               or case["coeff_sets"][0] != case["coeffs"]):
+        print(f"{folder}: the coefficient schedule does not fit the frames")
+        failures += 1
     for frame in range(frames):
+        # A timed upload names the first frame that uses its words.
+        for value in case["timed_uploads"]:
+            if value >> 204 == frame:
+                apply_upload(value & ((1 << 204) - 1), cal0, cal1, cal2)
+        coeffs = case["coeff_sets"][frame] if case["coeff_sets"] else case["coeffs"]
         words_in = case["frames_in"][frame * FRAME_WORDS:(frame + 1) * FRAME_WORDS]
         expected = case["frames_out"][frame * FRAME_WORDS:(frame + 1) * FRAME_WORDS]
         if judge_burst(words_in) != FRAME_GOOD:
             print(f"{folder}: frame {frame} input is not a good frame")
             failures += 1
             continue
-        results, crc = process_frame(decode_frame(words_in), case["coeffs"], cal0, cal1, cal2,
+        results, crc = process_frame(decode_frame(words_in), coeffs, cal0, cal1, cal2,
                                      case["entries"])
         if results + [crc] != expected:
             print(f"{folder}: frame {frame} results differ")

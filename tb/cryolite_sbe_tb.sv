@@ -58,7 +58,8 @@ module cryolite_sbe_tb;
     localparam int OUTPUT_WAIT_CYCLES = 8000;   // last burst to its output frame, with margin
 
     localparam real SPI_PERIOD = 40.0;
-    localparam real LAUNCH_DELAY = 2.0;   // input changes after a clock edge
+    localparam real SPI_LAUNCH_DELAY = 5.0;   // spi_mosi and spi_cs_n change after the falling edge
+    localparam real LAUNCH_DELAY = 2.0;   // link input changes after a clock edge
 
     // PINS
     logic        clk = 1'b0;
@@ -158,6 +159,8 @@ module cryolite_sbe_tb;
     logic [11:0]  coeffs[$];
     logic [11:0]  base_coeffs[$];
     logic [201:0] uploads[$];
+    logic [119:0] coeff_sets[$];      // active set of each frame, ALPHA01 in bits 11:0
+    logic [211:0] timed_uploads[$];   // first frame that uses the words, pixel, words
     logic [63:0]  cal_words[3][PIXELS];
 
     function automatic hex_list_t read_hex(string path);
@@ -188,6 +191,13 @@ module cryolite_sbe_tb;
         return crc;
     endfunction
 
+    function automatic logic [119:0] pack_coeffs(logic [11:0] values[$]);
+        logic [119:0] packed_set;
+        packed_set = '0;
+        foreach (values[index]) packed_set[12 * index +: 12] = values[index];
+        return packed_set;
+    endfunction
+
     function automatic void load_case(string name);
         hex_list_t values;
         string folder;
@@ -210,6 +220,12 @@ module cryolite_sbe_tb;
         if (name == "upload") begin
             values = read_hex({folder, "uploads.hex"});
             foreach (values[index]) uploads.push_back(values[index][201:0]);
+        end
+        if (name == "virus") begin
+            values = read_hex({folder, "coeff_schedule.hex"});
+            foreach (values[index]) coeff_sets.push_back(values[index][119:0]);
+            values = read_hex({folder, "upload_schedule.hex"});
+            foreach (values[index]) timed_uploads.push_back(values[index][211:0]);
         end
         if (name == "upload" || name == "coeff_change") begin
             values = read_hex("tests/cases/small/frames_out.hex");
@@ -240,8 +256,13 @@ module cryolite_sbe_tb;
                 fail($sformatf("case %s frame %0d: CRC words disagree with the bench", name, frame));
             end
         end
+        if (coeff_sets.size() != 0 && (coeff_sets.size() != frames_in.size() / FRAME_WORDS
+                                       || coeff_sets[0] != pack_coeffs(coeffs))) begin
+            fail($sformatf("case %s: %0d coefficient sets do not fit the frames", name,
+                           coeff_sets.size()));
+        end
         note($sformatf("case %s: %0d frames, %0d uploads", name, frames_in.size() / FRAME_WORDS,
-                       uploads.size()));
+                       uploads.size() + timed_uploads.size()));
     endfunction
 
     // TIME FUNCTIONS
@@ -260,14 +281,15 @@ module cryolite_sbe_tb;
     realtime spi_last_bit = 0.0;
     bit      spi_busy = 1'b0;
 
-    // The master changes spi_mosi and spi_cs_n 2 ns after each rising spi_sclk edge and samples
-    // spi_miso just before the rising edge. stop_after below the full length ends the access
-    // early with spi_cs_n.
+    // In mode 0 the master changes spi_mosi and spi_cs_n shortly after each falling spi_sclk
+    // edge and samples spi_miso just before the rising edge. stop_after below the full length
+    // ends the access early with spi_cs_n.
     task automatic spi_access(input bit read, input logic [6:0] address, input logic [15:0] data,
                               input int stop_after, output logic [15:0] read_data);
         logic [31:0] shift;
         int length;
         int edges;
+        realtime last_rise;
         length = read ? 32 : 24;
         shift = read ? {1'b1, address, 24'h0} : {1'b0, address, data, 8'h0};
         edges = (stop_after > 0 && stop_after < length) ? stop_after : length;
@@ -293,20 +315,19 @@ module cryolite_sbe_tb;
                                edge_number, address));
             end
             spi_sclk = 1'b1;
-            #(LAUNCH_DELAY);
+            last_rise = $realtime;
+            #(SPI_PERIOD / 2.0);
+            spi_sclk = 1'b0;
+            #(SPI_LAUNCH_DELAY);
             if (edge_number == edges) begin
                 spi_cs_n = 1'b1;
                 spi_mosi = 1'b0;
             end else begin
                 spi_mosi = shift[31 - edge_number];
-            end
-            #(SPI_PERIOD / 2.0 - LAUNCH_DELAY);
-            spi_sclk = 1'b0;
-            if (edge_number != edges) begin
-                #(SPI_PERIOD / 2.0);
+                #(SPI_PERIOD / 2.0 - SPI_LAUNCH_DELAY);
             end
         end
-        spi_last_bit = $realtime - SPI_PERIOD / 2.0;
+        spi_last_bit = last_rise;
         spi_ready_time = spi_last_bit + 16 * SPI_PERIOD;
         spi_busy = 1'b0;
     endtask
@@ -652,6 +673,204 @@ module cryolite_sbe_tb;
                         expected_names.size()));
     endtask
 
+    // WORKLOAD
+    // Pin times of each frame of the workload
+    realtime     frame_starts[$];   // launch of the first word
+    realtime     frame_ends[$];     // rx_clk edge that samples the CRC word
+    realtime     irq_rises[$];      // irq for FRAME_PROCESSED
+    realtime     cal_writes[$];     // last bit of each CAL_WRITE
+    logic [191:0] staged_words = '0;
+
+    localparam int HANDOVER_CYCLES = 12;    // CRC word sampled to hand-over
+    localparam int HANDOVER_MARGIN = 40;
+    localparam int FETCH_CYCLES = 57;       // hand-over to the fetch of pixel 0
+    localparam int FETCH_MARGIN = 40;
+    localparam string SRAM_NAMES[9] = '{"FB0", "FB1", "LB0", "LB1", "CAL0", "CAL1", "CAL2", "OB0",
+                                        "OB1"};
+
+    task automatic stage_words(input logic [191:0] words);
+        for (int field = 0; field < 12; field++) begin
+            if (words[16 * field +: 16] != staged_words[16 * field +: 16]) begin
+                spi_write(ADDR_CAL_DATA + 7'(field), words[16 * field +: 16]);
+            end
+        end
+        staged_words = words;
+    endtask
+
+    // The window of centre pixel p is complete when frame buffer pixel p + 33 is read, 38 + 2p
+    // cycles after the hand-over, and its fetch follows within the read latency and the
+    // pipeline (19 cycles). A CAL_WRITE of p placed after that, with margin, and before the
+    // next burst ends therefore takes effect in the next frame.
+    task automatic upload_for_next_frame(input int frame, input int pixel, input logic [191:0] words);
+        realtime earliest;
+        stage_words(words);
+        earliest = frame_ends[frame]
+                   + (HANDOVER_CYCLES + FETCH_CYCLES + FETCH_MARGIN + 2 * pixel) * clk_period;
+        wait_until(earliest - 23.5 * SPI_PERIOD);
+        spi_write(ADDR_CAL_WRITE, 16'(pixel));
+        cal_writes.push_back(spi_last_bit);
+        if (spi_last_bit + 4 * clk_period > frame_ends[frame] + (FRAME_CYCLES - 10) * clk_period) begin
+            fail($sformatf("CAL_WRITE of pixel %0d during frame %0d came after the next burst",
+                           pixel, frame));
+        end
+    endtask
+
+    // SPI during one frame period: the next frame's coefficient set, the uploads that it must
+    // see, then this frame's interrupt. The shadow writes come after this frame's hand-over.
+    task automatic workload_spi(input int frame);
+        logic [119:0] now_set;
+        logic [119:0] next_set;
+        wait (frame_ends.size() > frame);
+        wait_until(frame_ends[frame] + HANDOVER_MARGIN * clk_period);
+
+        // Next coefficient set
+        if (frame + 1 < coeff_sets.size() && coeff_sets[frame + 1] != coeff_sets[frame]) begin
+            now_set = coeff_sets[frame];
+            next_set = coeff_sets[frame + 1];
+            for (int index = 0; index < 10; index++) begin
+                if (next_set[12 * index +: 12] != now_set[12 * index +: 12]) begin
+                    spi_write(ADDR_COEFF + 7'(index), {4'h0, next_set[12 * index +: 12]});
+                end
+            end
+            spi_write(ADDR_COMMAND, COMMAND_APPLY_COEFFS);
+            if (spi_last_bit + 4 * clk_period > frame_ends[frame] + (FRAME_CYCLES - 10) * clk_period) begin
+                fail($sformatf("APPLY_COEFFS for frame %0d came after its burst", frame + 1));
+            end
+        end
+
+        // Uploads
+        foreach (timed_uploads[index]) begin
+            if (int'(timed_uploads[index][211:204]) == frame + 1) begin
+                upload_for_next_frame(frame, int'(timed_uploads[index][201:192]),
+                                      timed_uploads[index][191:0]);
+            end
+        end
+
+        // Interrupt
+        wait (irq_rises.size() > frame);
+        spi_write(ADDR_IRQ_STATUS, IRQ_FRAME_PROCESSED);
+        wait_cycles(10);
+        check(irq === 1'b0, $sformatf("frame %0d: irq low after FRAME_PROCESSED cleared", frame));
+    endtask
+
+    // Share of the interval from first to last that lies in the window.
+    function automatic real window_share(realtime first, realtime last, realtime window_start,
+                                         realtime window_end);
+        realtime low;
+        realtime high;
+        low = (first > window_start) ? first : window_start;
+        high = (last < window_end) ? last : window_end;
+        return (high > low) ? (high - low) / (last - first) : 0.0;
+    endfunction
+
+    // Activity of the power window
+    // Link duty and the frame rate are taken at the pins. The bench cannot see the SRAMs, so
+    // their accesses are those that the specification schedules for the frames seen at the
+    // pins, spread evenly over each frame's reception, processing and output.
+    task automatic report_window(input realtime window_start, input realtime window_end);
+        real window_cycles;
+        real rx_high;
+        real tx_high;
+        real reads[9];
+        real writes[9];
+        int window_frames;
+        realtime first_output;
+        realtime last_output;
+        real rate_khz;
+        int window_cal_writes;
+        logic [119:0] toggled;
+
+        if (window_end <= window_start) begin
+            fail("the workload has too few frames for a power window");
+            return;
+        end
+        window_cycles = (window_end - window_start) / clk_period;
+        rx_high = 0.0;
+        tx_high = 0.0;
+        foreach (reads[index]) begin
+            reads[index] = 0.0;
+            writes[index] = 0.0;
+        end
+        window_frames = 0;
+        first_output = 0.0;
+        last_output = 0.0;
+        for (int frame = 0; frame < frame_starts.size(); frame++) begin
+            realtime handover;
+            real received;
+            real processed;
+            real sent;
+            handover = frame_ends[frame] + HANDOVER_CYCLES * clk_period;
+            received = window_share(frame_starts[frame], frame_ends[frame] + LAUNCH_DELAY,
+                                    window_start, window_end);
+            rx_high += received * (frame_ends[frame] + LAUNCH_DELAY - frame_starts[frame]);
+            writes[frame % 2] += PIXELS * received;
+            if (frame < irq_rises.size()) begin
+                processed = window_share(handover, irq_rises[frame], window_start, window_end);
+                reads[frame % 2] += PIXELS * processed;
+                for (int memory = 2; memory < 7; memory++) begin
+                    reads[memory] += PIXELS * processed;
+                end
+                writes[2] += PIXELS * processed;
+                writes[3] += PIXELS * processed;
+                writes[7 + frame % 2] += PIXELS * processed;
+            end
+            if (frame < output_starts.size()) begin
+                sent = window_share(output_starts[frame], output_starts[frame] + FRAME_WORDS * clk_period,
+                                    window_start, window_end);
+                tx_high += sent * FRAME_WORDS * clk_period;
+                reads[7 + frame % 2] += PIXELS * sent;
+                if (output_starts[frame] >= window_start && output_starts[frame] <= window_end) begin
+                    if (window_frames == 0) first_output = output_starts[frame];
+                    last_output = output_starts[frame];
+                    window_frames++;
+                end
+            end
+        end
+        window_cal_writes = 0;
+        foreach (cal_writes[index]) begin
+            if (cal_writes[index] >= window_start && cal_writes[index] < window_end) window_cal_writes++;
+        end
+        for (int memory = 4; memory < 7; memory++) begin
+            writes[memory] += window_cal_writes;
+        end
+        toggled = '0;
+        for (int frame = 1; frame < coeff_sets.size() && frame < frame_ends.size(); frame++) begin
+            realtime handover;
+            handover = frame_ends[frame] + HANDOVER_CYCLES * clk_period;
+            if (handover >= window_start && handover < window_end) begin
+                toggled |= coeff_sets[frame - 1] ^ coeff_sets[frame];
+            end
+        end
+        rate_khz = (window_frames >= 2) ? (window_frames - 1) * 1.0e6 / (last_output - first_output) : 0.0;
+
+        note($sformatf("power window: %0.0f to %0.0f ns, %0.0f core cycles", window_start, window_end,
+                       window_cycles));
+        note($sformatf("window: output frames start every %0.1f core cycles, %0.3f kHz",
+                       1.0e6 / rate_khz / clk_period, rate_khz));
+        note($sformatf("window: rx_valid high %0.1f%% and tx_valid high %0.1f%% of the time",
+                       100.0 * rx_high / (window_end - window_start),
+                       100.0 * tx_high / (window_end - window_start)));
+        note("window: SRAM accesses per core cycle, as scheduled for the frames at the pins");
+        foreach (SRAM_NAMES[memory]) begin
+            note($sformatf("window: %-4s %0.3f reads, %0.3f writes (%0.0f and %0.0f)", SRAM_NAMES[memory],
+                           reads[memory] / window_cycles, writes[memory] / window_cycles,
+                           reads[memory], writes[memory]));
+        end
+        note($sformatf("window: %0d CAL_WRITEs over SPI", window_cal_writes));
+        note($sformatf("window: %0d of 120 coefficient bits toggle at hand-overs", $countones(toggled)));
+        $display("FIGURE window_frame_rate_khz %0.3f", rate_khz);
+        $display("FIGURE window_rx_valid_percent %0.1f", 100.0 * rx_high / (window_end - window_start));
+        $display("FIGURE window_tx_valid_percent %0.1f", 100.0 * tx_high / (window_end - window_start));
+        $display("FIGURE window_cal_writes %0d", window_cal_writes);
+        $display("FIGURE window_coefficient_bits_toggled %0d", $countones(toggled));
+
+        check(rate_khz >= 45.0, $sformatf("window: frame rate %0.3f kHz, at least 45 kHz", rate_khz));
+        check(rx_high >= 0.9 * (window_end - window_start) && tx_high >= 0.9 * (window_end - window_start),
+              "window: both links carry frames at least 90% of the time");
+        check(window_cal_writes > 0, "window: CAL0 to CAL2 are written");
+        check($countones(toggled) == 120, "window: every coefficient bit toggles");
+    endtask
+
     // TESTS
     task automatic test_workload();
         int frame_count;
@@ -662,6 +881,9 @@ module cryolite_sbe_tb;
         frame_count = frames_in.size() / FRAME_WORDS;
         latency_max = 0;
         start_link(coeffs, IRQ_FRAME_PROCESSED, CTRL_RUN);
+        if (timed_uploads.size() != 0) begin
+            stage_words(timed_uploads[0][191:0]);
+        end
         check_reg(ADDR_STATUS, STATUS_APPLY_PENDING, STATUS_APPLY_PENDING | STATUS_BUFFERS,
                   "coefficients applied, waiting for the first frame");
         for (int frame = 0; frame < frame_count; frame++) begin
@@ -674,30 +896,32 @@ module cryolite_sbe_tb;
                 for (int frame = 0; frame < frame_count; frame++) begin
                     wait_until(start + frame * FRAME_CYCLES * clk_period);
                     send_frame(frame);
+                    frame_starts.push_back(burst_start);
+                    frame_ends.push_back(burst_end);
                 end
             end
             begin
                 for (int frame = 0; frame < frame_count; frame++) begin
                     realtime sampled;
-                    realtime risen;
                     int latency;
                     @(posedge irq);
-                    risen = $realtime;
+                    irq_rises.push_back($realtime);
                     if (count_samples.size() == 0) begin
                         fail("irq rose before a frame was received");
                         continue;
                     end
                     sampled = count_samples.pop_front();
-                    latency = int'($ceil((risen - sampled) / clk_period - 0.001));
+                    latency = int'($ceil((irq_rises[frame] - sampled) / clk_period - 0.001));
                     note($sformatf("frame %0d: irq %0d core cycles after its last count", frame,
                                    latency));
                     if (latency > latency_max) begin
                         latency_max = latency;
                     end
-                    spi_write(ADDR_IRQ_STATUS, IRQ_FRAME_PROCESSED);
-                    wait_cycles(10);
-                    check(irq === 1'b0, $sformatf("frame %0d: irq low after FRAME_PROCESSED cleared",
-                                                   frame));
+                end
+            end
+            begin
+                for (int frame = 0; frame < frame_count; frame++) begin
+                    workload_spi(frame);
                 end
             end
             wait_output_frames(frame_count, (frame_count + 2) * FRAME_CYCLES);
@@ -720,6 +944,8 @@ module cryolite_sbe_tb;
             $display("FIGURE steady_start_ns %0.0f", output_starts[0]);
             $display("FIGURE steady_end_ns %0.0f",
                      output_starts[0] + (frame_count - 2) * FRAME_CYCLES * clk_period);
+            report_window(output_starts[0],
+                          output_starts[0] + (frame_count - 2) * FRAME_CYCLES * clk_period);
         end
 
         check_counters(frame_count, frame_count, 0, 0, 0, "after the workload");
