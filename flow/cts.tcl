@@ -152,18 +152,22 @@ foreach inst [$block getInsts] {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-proc best_tap {pin_x pin_y target} {
+proc pick_tap {pool x y target loads {current ""}} {
     set best ""
     set best_cost 1e9
-    foreach inst $::taps {
+    foreach inst $pool {
+        set extra [expr {$inst eq $current ? 0 : $loads}]
+        if {[info exists ::reserved($inst)]} {
+            incr extra $::reserved($inst)
+        }
         # The driver's own pin counts among the net's pins
-        if {[llength [[[$inst findITerm X] getNet] getITerms]] > 8} {
+        if {[llength [[[$inst findITerm X] getNet] getITerms]] + $extra > 9} {
             continue
         }
         set late [arrival [$inst getName]/X]
-        lassign [$inst getLocation] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+        lassign [$inst getLocation] tap_x tap_y
         # A millimetre of wire is taken as 0.15 ns at the slow corner
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
         set cost [expr {abs($late + 0.00015 * $distance - $target) + 0.0002 * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
@@ -171,7 +175,7 @@ proc best_tap {pin_x pin_y target} {
         }
     }
     if {$best eq ""} {
-        error "no clock tree tap near [expr {$pin_x / $::dbu}] [expr {$pin_y / $::dbu}]"
+        error "no free clock tree buffer near [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
     }
     return $best
 }
@@ -181,7 +185,7 @@ foreach {unit name} [sram_units] {
     set macro [$block findInst $name]
     lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
     set registers [input_register_arrival $name]
-    set best [best_tap $pin_x $pin_y [expr {$registers - $sram_lead - $tap_delay}]]
+    set best [pick_tap $taps $pin_x $pin_y [expr {$registers - $sram_lead - $tap_delay}] 1]
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] sram_clock_$unit]
     set tap_net [odb::dbNet_create $block ${name}_clk]
@@ -265,7 +269,7 @@ foreach gate [$block getInsts] {
         continue
     }
     lassign [$gate getLocation] gate_x gate_y
-    set tap [best_tap $gate_x $gate_y [expr {$now + $ungated - $gated}]]
+    set tap [pick_tap $taps $gate_x $gate_y [expr {$now + $ungated - $gated}] 1]
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect [[$tap findITerm X] getNet]
     lappend moves $gate $tap $gated
@@ -323,31 +327,6 @@ proc tap_pool {pattern} {
         error "no clock tree buffers on $pattern"
     }
     return $pool
-}
-proc pick_tap {pool x y target loads {current ""}} {
-    set best ""
-    set best_cost 1e9
-    foreach inst $pool {
-        set extra [expr {$inst eq $current ? 0 : $loads}]
-        if {[info exists ::reserved($inst)]} {
-            incr extra $::reserved($inst)
-        }
-        if {[llength [[[$inst findITerm X] getNet] getITerms]] + $extra > 9} {
-            continue
-        }
-        set late [arrival [$inst getName]/X]
-        lassign [$inst getLocation] tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-        set cost [expr {abs($late + 0.00015 * $distance - $target) + 0.0002 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $inst
-        }
-    }
-    if {$best eq ""} {
-        error "no free clock tree buffer for a branch at [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
-    }
-    return $best
 }
 # Registers are taken in order along their pad side, eight to a leaf
 proc build_branch {name registers target pool {early {}}} {
