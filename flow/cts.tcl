@@ -70,6 +70,19 @@ repair_clock_nets -max_wire_length 200
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SPI CLOCK DELAY
+# The SPI inputs may change until 16 ns after the falling spi_sclk edge, which leaves 4 ns
+# to the rising edge, while in capture mode the same inputs need over 4 ns of hold delay
+# against clk. Three delay cells ahead of the SPI clock mux's functional input clock the
+# SPI domain about 2 ns later in functional mode, so that delay fits the setup budget. The
+# test clock and the crossings, bounded without clock latency, are unaffected.
+foreach index {0 1 2} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+        -load_pins [list [get_pins u_core.u_spi_clock_mux.u_cell/A0]] \
+        -buffer_name spi_clock_delay_$index -net_name spi_clock_delay_net_$index
+}
+estimate_parasitics -placement
+
 # SRAM CLOCK TAPS
 # Every SRAM input wants up to 1.05 ns of hold at the slow corner (0.41 at the fast one)
 # and its registers give about 0.35 ns of clock-to-output, so the SRAMs are clocked a
@@ -568,7 +581,7 @@ foreach mode {capture shift} {
         "foreach corner {slow fast} { puts \$out \"\$corner hold WNS \[format %.3f \[sta::worst_slack -min -scene \$corner\]\]\" }" \
         "puts \$out \"input delay cells \[delay_input_paths cts_${mode}_input_delay\]\"" \
         "estimate_parasitics -placement" \
-        "repair_timing -hold -hold_margin 0.05" \
+        "repair_timing -hold -hold_margin 0.15" \
         "detailed_placement" \
         "global_connect" \
         "estimate_parasitics -placement" \

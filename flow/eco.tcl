@@ -227,7 +227,7 @@ foreach {step mode views exclusions} [list \
         lappend lines "delay_output_paths eco_${step}_output_delay 0.05"
     }
     lappend lines \
-        "repair_timing -hold -hold_margin 0.05 -skip_pin_swap" \
+        "repair_timing -hold -hold_margin 0.2 -skip_pin_swap" \
         "set locked \[lock_unchanged \$state\]" \
         "detailed_placement" \
         "unlock \$locked" \
@@ -283,8 +283,10 @@ global_route -start_incremental
 # Long nets that detailed routing made slower than the global estimate break the slew
 # and capacitance limits, and are buffered or resized here with the extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+# New and resized nets are timed on estimates until they are routed, which read up to
+# 0.9 ns better than the extracted wires of repair buffers, so both repairs keep a margin.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap
 set locked [lock_unchanged $state]
 detailed_placement
 unlock $locked

@@ -107,7 +107,9 @@ timing_summary $summary "after global route"
 
 # REPAIR WITH ROUTE PARASITICS
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Detailed routing cost the long band L paths up to 0.7 ns against the global estimate,
+# so setup is repaired here with a margin.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
