@@ -579,9 +579,9 @@ foreach mode {capture shift} {
         "set out \[open $build/reports/cts_summary.rpt a\]" \
         "puts \$out \"== $mode mode, hold before and after its repair\"" \
         "foreach corner {slow fast} { puts \$out \"\$corner hold WNS \[format %.3f \[sta::worst_slack -min -scene \$corner\]\]\" }" \
-        "puts \$out \"input delay cells \[delay_input_paths cts_${mode}_input_delay\]\"" \
+        "puts \$out \"input delay cells \[delay_input_paths cts_${mode}_input_delay 0.3\]\"" \
         "estimate_parasitics -placement" \
-        "repair_timing -hold -hold_margin 0.15" \
+        "repair_timing -hold -hold_margin 0.05" \
         "detailed_placement" \
         "global_connect" \
         "estimate_parasitics -placement" \

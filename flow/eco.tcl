@@ -221,13 +221,13 @@ foreach {step mode views exclusions} [list \
         "set state \[placement_state\]" \
         "global_route -start_incremental"
     if {$mode ne "func"} {
-        lappend lines "delay_input_paths eco_${step}_input_delay"
+        lappend lines "delay_input_paths eco_${step}_input_delay 0.3"
     }
     if {[llength $corners] == 1} {
         lappend lines "delay_output_paths eco_${step}_output_delay 0.05"
     }
     lappend lines \
-        "repair_timing -hold -hold_margin 0.2 -skip_pin_swap" \
+        "repair_timing -hold -hold_margin 0.05 -skip_pin_swap" \
         "set locked \[lock_unchanged \$state\]" \
         "detailed_placement" \
         "unlock \$locked" \
@@ -275,45 +275,55 @@ set_global_routing_layer_adjustment Metal5 0.15
 # With both corners loaded, tx_clk takes the slow latency into the fast corner, so its data
 # ports are left out here. The finishing stage times them one corner at a time.
 set_false_path -to [get_ports {tx_valid tx_data[*]}]
-set cells [cell_count]
-set hold_before [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
-set pins [net_pins]
-set state [placement_state]
-global_route -start_incremental
-# Long nets that detailed routing made slower than the global estimate break the slew
-# and capacitance limits, and are buffered or resized here with the extracted parasitics.
-repair_design -slew_margin 10 -cap_margin 10
-# New and resized nets are timed on estimates until they are routed, which read up to
-# 0.9 ns better than the extracted wires of repair buffers, so both repairs keep a margin.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.1 -skip_pin_swap
-set locked [lock_unchanged $state]
-detailed_placement
-unlock $locked
-check_placement -verbose
-set rerouted [destroy_changed_wires $pins]
-global_route -end_incremental
-set out [open $steps a]
-puts $out [format {%-10s %-9s %7d %7d %9d %s -> %s} func slow+fast $cells [cell_count] $rerouted \
-    [lmap value $hold_before {format %.3f $value}] \
-    [list [format %.3f [sta::worst_slack -min -scene slow]] [format %.3f [sta::worst_slack -min -scene fast]]]]
-close $out
-
-# DETAILED ROUTE
 set drc_file $build/reports/eco_drc.rpt
-file delete $drc_file
-detailed_route -output_drc $drc_file -verbose 1
+proc functional_repair {step} {
+    set cells [cell_count]
+    set hold_before [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+    set pins [net_pins]
+    set state [placement_state]
+    global_route -start_incremental
+    # Long nets that detailed routing made slower than the global estimate break the slew
+    # and capacitance limits, and are buffered or resized here with the extracted parasitics.
+    repair_design -slew_margin 20 -cap_margin 20
+    # New and resized nets are timed on estimates until they are routed, which read up to
+    # 0.9 ns better than the extracted wires of repair buffers, so both repairs keep a margin.
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
+    repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+    set locked [lock_unchanged $state]
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+    set rerouted [destroy_changed_wires $pins]
+    global_route -end_incremental
+    set out [open $::steps a]
+    puts $out [format {%-10s %-9s %7d %7d %9d %s -> %s} $step slow+fast $cells [cell_count] $rerouted \
+        [lmap value $hold_before {format %.3f $value}] \
+        [list [format %.3f [sta::worst_slack -min -scene slow]] [format %.3f [sta::worst_slack -min -scene fast]]]]
+    close $out
 
-# ANTENNAS
-# Rerouted nets can break the antenna rule again. The diodes go in while the rows are
-# still free of filler.
-set rounds 0
-while {[check_antennas -report_file $build/reports/eco_antenna_$rounds.rpt] > 0 && $rounds < 2} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    check_placement
-    detailed_route -output_drc $drc_file -verbose 1
-    incr rounds
+    # Rerouted nets can break the antenna rule again. The diodes go in while the rows are
+    # still free of filler.
+    file delete $::drc_file
+    detailed_route -output_drc $::drc_file -verbose 1
+    set rounds 0
+    while {[check_antennas -report_file $::build/reports/eco_antenna_${step}_$rounds.rpt] > 0 && $rounds < 2} {
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+        check_placement
+        detailed_route -output_drc $::drc_file -verbose 1
+        incr rounds
+    }
+    return $rounds
 }
+set rounds [functional_repair func]
+
+# SECOND ROUND
+# The wires of the first round's buffers are extracted and judged again, since their
+# estimates left slew, capacitance and setup misses behind.
+write_db $work/first_round.odb
+extract $work/first_round.odb first_round
+read_spef -corner slow $work/first_round_slow.spef
+read_spef -corner fast $work/first_round_fast.spef
+incr rounds [functional_repair func_again]
 
 # FILLER CELLS
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

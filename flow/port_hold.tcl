@@ -2,11 +2,12 @@
 # Test-mode inputs have no hold budget at the pin, while clk reaches their registers
 # through its pad and tree. A delay cell in front of each register pin that misses hold
 # takes the path off the port net, where hold repair can add more, and leaves the port's
-# other loads alone (the functional D pin beside a chain head's SCD).
-proc delay_input_paths {prefix} {
+# other loads alone (the functional D pin beside a chain head's SCD). Pins within the margin
+# get one too, since a delay cell's extracted delay came out up to 0.25 ns under its estimate.
+proc delay_input_paths {prefix margin} {
     set pins {}
     foreach path_end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
-            -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1] {
+            -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
         lappend pins [get_full_name [get_property $path_end endpoint]]
     }
     set count 0
