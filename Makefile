@@ -95,8 +95,9 @@ xprop:
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
+# SIGNOFF_ARGS="--release --record" makes it the release run
 signoff: gds views
-	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff.sh
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
 # HAND-OFF VIEWS
 .PHONY: views pad_list

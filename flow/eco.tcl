@@ -306,7 +306,7 @@ proc functional_repair {step} {
     file delete $::drc_file
     detailed_route -output_drc $::drc_file -verbose 1
     set rounds 0
-    while {[check_antennas -report_file $::build/reports/eco_antenna_${step}_$rounds.rpt] > 0 && $rounds < 2} {
+    while {[check_antennas -report_file $::build/reports/eco_antenna_${step}_$rounds.rpt] > 0 && $rounds < 4} {
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
         check_placement
         detailed_route -output_drc $::drc_file -verbose 1

@@ -23,7 +23,8 @@ check() {
     fi
 }
 
-check signoff bash -c "signoff run signoff/cryolite_sbe.toml -j $threads | tee build/signoff.log; grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff.log"
+# SIGNOFF_ARGS adds options such as --release --record
+check signoff bash -c "signoff run signoff/cryolite_sbe.toml -j $threads ${SIGNOFF_ARGS:-} | tee build/signoff.log; grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff.log"
 check scan_shift make scan_sim BUILD="$build" NETLIST="$build/6_final.v"
 check xprop env BUILD=build/xprop bash scripts/xprop_sim.sh
 check floorplan make check_floorplan BUILD="$build"
