@@ -20,6 +20,8 @@ source [file join [file dirname [info script]] test_ports.sdc]
 # CAPTURE OUTPUTS
 # The chip forwards clk on tx_clk in test mode too, and the tester strobes the captured
 # outputs on tx_clk at 40% of its period, as the module FPGA does with the output link.
+# A generated clock reads a period of 0 until timing is updated, so the budget takes the
+# period of clk, which tx_clk divides by one.
 set test_outputs [get_ports {tx_valid tx_data[*] irq spi_miso}]
-set_output_delay -clock tx_clk -max [expr {0.4 * [get_property [get_clocks tx_clk] period]}] $test_outputs
+set_output_delay -clock tx_clk -max [expr {0.4 * $test_period}] $test_outputs
 set_output_delay -clock tx_clk -min 0.0 $test_outputs
