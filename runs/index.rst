@@ -67,3 +67,23 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router and kit deck)
      - 764,545
      - ``s1_signoff.rst``
+   * - D1
+     - working build, flow of 664e0cd
+     - GDS (sign-off of timing, routing and LVS only)
+     - -0.982
+     - -9.867
+     - met
+     - 0
+     - 0 (router)
+     - not measured
+     - ``c1_closure.rst``
+   * - S2
+     - clean clone, flow of 4667501 (ECO of b0b0194), constraints of 039cdd3
+     - sign-off (FAIL)
+     - +0.190
+     - 0.000
+     - +0.030
+     - 0
+     - 0 (router and kit deck)
+     - 773,163
+     - ``s2_signoff.rst``, ``c1_closure.rst``, ``s2_virus.rst``
