@@ -264,7 +264,8 @@ read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 read_spef -corner slow $work/route_slow.spef
 read_spef -corner fast $work/route_fast.spef
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set eco_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $eco_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -276,12 +277,106 @@ set_global_routing_layer_adjustment Metal5 0.15
 # ports are left out here. The finishing stage times them one corner at a time.
 set_false_path -to [get_ports {tx_valid tx_data[*]}]
 set drc_file $build/reports/eco_drc.rpt
+# LIMITS ON EXTRACTED WIRES
+# repair_design judges a net on its global-route estimate, which reads some long nets a third
+# lighter than extraction: run S2 ended with drivers over the capacitance limit and SRAM pins
+# over the slew limit on nets that no repair had touched. Each pin within 10% of its limit on
+# the extracted wires (the slow corner, where the limits bind) gets a stronger driver: the next
+# drive strength of the same cell, or for an SRAM output a buffer beside the pin. Pad pins
+# that face the board are held to their delay tables instead, and are left out.
+proc limit_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_count 400 -scenes slow -digits 4
+    set text [sta::redirect_string_end]
+    set drivers {}
+    set parsed 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)} $line -> name limit value]} {
+            continue
+        }
+        incr parsed
+        if {$value < 0.9 * $limit} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $net_pin direction] ne "output"} {
+                continue
+            }
+            set master [get_property [get_cells -of_objects $net_pin] ref_name]
+            if {![string match sg13g2_IOPad* $master]} {
+                dict set drivers [get_full_name $net_pin] [list $name $value $limit]
+            }
+        }
+    }
+    if {$parsed == 0} {
+        error "no slew or capacitance check was read from report_check_types"
+    }
+    return $drivers
+}
+proc repair_extracted_limits {step} {
+    set report [open $::build/reports/eco_limits_$step.rpt w]
+    puts $report "Pins within 10% of a slew or capacitance limit on extracted wires, slow corner"
+    puts $report [format {%-44s %-44s %-26s %-26s} pin driver from to]
+    set count 0
+    set changed {}
+    foreach pass {1 2} {
+        set drivers [limit_drivers]
+        foreach driver [dict keys $drivers] {
+            # A changed driver's old net keeps its extracted wire until it is routed again
+            if {[dict exists $changed $driver]} {
+                continue
+            }
+            lassign [dict get $drivers $driver] name value limit
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+            set master [[$inst getMaster] getName]
+            set change ""
+            if {[get_property [get_pins $driver] is_clock]} {
+                # The clock tree keeps its balance: a clock driver is reported, not changed.
+                set change "none: clock tree"
+            } elseif {[regexp {^(sg13g2_.*_)([0-9]+)$} $master -> stem drive]} {
+                foreach stronger {2 4 8 16} {
+                    set cell ${stem}$stronger
+                    if {$stronger > $drive && [get_lib_cells -quiet */$cell] ne ""
+                        && $cell ni $::eco_dont_use} {
+                        replace_cell [$inst getName] $cell
+                        set change $cell
+                        break
+                    }
+                }
+            } elseif {[string match RM_IHPSG13_* $master]} {
+                set iterm [$inst findITerm [lindex [split $driver /] end]]
+                lassign [$iterm getAvgXY] found x y
+                set dbu [$::block getDbUnitsPerMicron]
+                insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $driver]]] \
+                    -buffer_cell sg13g2_buf_4 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                    -buffer_name eco_limit_$count -net_name eco_limit_net_$count
+                set change "sg13g2_buf_4 after it"
+            }
+            if {$change eq ""} {
+                set change "none: no stronger cell"
+            } elseif {![string match none:* $change]} {
+                incr count
+            }
+            dict set changed $driver $change
+            puts $report [format {%-44s %-44s %-26s %-26s %s} $name $driver $master $change \
+                "[format %.4f $value] of [format %.4f $limit] (pass $pass)"]
+        }
+    }
+    puts $report "Changed drivers: $count"
+    close $report
+    return $count
+}
 proc functional_repair {step} {
     set cells [cell_count]
     set hold_before [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
     set pins [net_pins]
     set state [placement_state]
     global_route -start_incremental
+    repair_extracted_limits $step
     # Long nets that detailed routing made slower than the global estimate break the slew
     # and capacitance limits, and are buffered or resized here with the extracted parasitics.
     repair_design -slew_margin 20 -cap_margin 20
