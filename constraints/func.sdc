@@ -64,21 +64,6 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # The same crossing has no hold relation, since the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 
-# SCAN INPUTS
-# rx_data[7:0] are also the scan inputs: each drives the SCD pin of its chain's first flop
-# through the delay cells that give that pin hold in shift and capture, where the tester
-# changes the input at the clk edge and clk reaches the flop about 4 ns later. Where that
-# flop is in the clk domain, the bound of the crossing above (10 ns less the 4.5 ns input
-# delay) leaves less room than those delay cells take at the slow corner, and timing repair
-# shortened them. scan_en is held low in this mode, so no scan flop selects SCD and the path
-# carries no data here: it keeps a bound of two clk periods. Scan flops are stitched after
-# placement, so before that no SCD pin exists and the bound is not set.
-set scan_data_pins [get_pins -quiet */SCD]
-if {[llength $scan_data_pins] > 0} {
-    # Scan inputs to the SCD pins of clk-domain chain heads: a bound of two periods.
-    set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rx_data[*]}] -through $scan_data_pins -to [get_clocks clk]
-}
-
 # RESET
 # rst_n is asynchronous: it is released through the reset synchronizers of clk and rx_clk, so only
 # its delay to them is bounded.

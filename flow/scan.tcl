@@ -122,11 +122,33 @@ foreach flop $flops {
     }
 }
 
+# CHAIN HEADS
+# Chain i starts at the link input register of rx_data[i], which sits by that pad. Its
+# scan data pin then shares the pad's path with its functional data pin: in func mode both
+# are rx_clk paths from the same port, timed with the link's own input budget. A chain
+# head in the clk domain would take that path as an rx_clk-to-clk crossing, bounded at one
+# period from the rx_clk edge, which is less than the delay its hold in shift and capture
+# needs behind 4 ns of clock insertion (run S2: -0.774 ns).
+set heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set head($chain) [$block findInst "u_core.u_link_rx.in_data\\\[$chain\\\]_reg"]
+    if {$head($chain) eq "NULL" || [$head($chain) findITerm SCD] eq "NULL"} {
+        error "no link input register in_data\[$chain\] to head chain $chain"
+    }
+    lappend heads [$head($chain) getName]
+}
+set items [lmap item $items {
+    if {[llength [lindex $item 0]] == 1 && [[lindex $item 0 0] getName] in $heads} {
+        continue
+    }
+    set item
+}]
+
 # BANDS
 # The chains run west to east, each through one horizontal band holding an eighth of the
 # flops, so the chain lengths differ by at most two flops.
 set items [lsort -integer -decreasing -index 2 $items]
-set flop_total [llength $flops]
+set flop_total [expr {[llength $flops] - $chain_count}]
 set band 0
 set filled 0
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -237,9 +259,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict set sweeps $name [list $eastward $westward]
     }
 
-    set here_x $scan_in_x($chain)
-    set here_y $scan_in_y($chain)
-    set order($chain) {}
+    lassign [center $head($chain)] here_x here_y
+    set order($chain) [list $head($chain)]
     while {[dict size $sweeps] > 0} {
         set best_distance ""
         dict for {name options} $sweeps {
