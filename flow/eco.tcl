@@ -370,6 +370,68 @@ proc repair_extracted_limits {step} {
     close $report
     return $count
 }
+# NEW CELLS OVER SRAMS
+# Repair puts a buffer on the straight line of its net, which can fall on an SRAM. The
+# legalizer then moves it to the nearest free row, up to 260 um away and often past the far
+# side of the SRAM, and the net to the SRAM pin comes out long (a trial ECO gave an
+# address pin a 1.7 ns slew). A new cell within an SRAM or its halo is moved out across the
+# nearest edge, opposite the SRAM pin that it drives or is driven by where it has one.
+proc move_off_srams {state} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set halo [expr {41 * $dbu}]
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list $inst [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {[dict exists $state [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach entry $boxes {
+            lassign $entry macro x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+                continue
+            }
+            # Aim at the SRAM pin on one of the cell's nets, if any
+            set target_x $x
+            set target_y $y
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $macro} {
+                        lassign [$other getAvgXY] found target_x target_y
+                    }
+                }
+            }
+            set distances [list [expr {$target_x - $x0}] [expr {$x1 - $target_x}] \
+                [expr {$target_y - $y0}] [expr {$y1 - $target_y}]]
+            set nearest [lindex [lsort -integer -indices $distances] 0]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            set height [expr {[$box yMax] - [$box yMin]}]
+            switch $nearest {
+                0 { set new_x [expr {$x0 - $width}]; set new_y [expr {$target_y - $height / 2}] }
+                1 { set new_x $x1; set new_y [expr {$target_y - $height / 2}] }
+                2 { set new_x [expr {$target_x - $width / 2}]; set new_y [expr {$y0 - $height}] }
+                3 { set new_x [expr {$target_x - $width / 2}]; set new_y $y1 }
+            }
+            $inst setLocation $new_x $new_y
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
 proc functional_repair {step} {
     set cells [cell_count]
     set hold_before [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
@@ -384,6 +446,7 @@ proc functional_repair {step} {
     # 0.9 ns better than the extracted wires of repair buffers, so both repairs keep a margin.
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+    puts "New cells moved off SRAMs: [move_off_srams $state]"
     set locked [lock_unchanged $state]
     detailed_placement
     unlock $locked
