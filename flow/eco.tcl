@@ -281,14 +281,16 @@ set drc_file $build/reports/eco_drc.rpt
 # repair_design judges a net on its global-route estimate, which reads some long nets a third
 # lighter than extraction: run S2 ended with drivers over the capacitance limit and SRAM pins
 # over the slew limit on nets that no repair had touched. Each pin within 10% of its limit on
-# the extracted wires (the slow corner, where the limits bind) gets a stronger driver: the next
-# drive strength of the same cell, or for an SRAM output a buffer beside the pin. Pad pins
-# that face the board are held to their delay tables instead, and are left out.
-proc limit_drivers {} {
+# the extracted wires (the slow corner, where the limits bind) is repaired. An SRAM input
+# gets a buffer beside it, since on a long net the wire and not the driver sets its slew. A
+# cell's pin gets a stronger driver on its net: the next drive strength of the same cell,
+# or for an SRAM output a buffer beside the pin. Pad pins that face the board are held to
+# their delay tables instead, and are left out.
+proc limit_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_count 400 -scenes slow -digits 4
     set text [sta::redirect_string_end]
-    set drivers {}
+    set targets {}
     set parsed 0
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)} $line -> name limit value]} {
@@ -302,39 +304,55 @@ proc limit_drivers {} {
         if {$pin eq ""} {
             continue
         }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match RM_IHPSG13_* $master] && [get_property $pin direction] eq "input"} {
+            dict set targets $name [list load $name $value $limit]
+            continue
+        }
         foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
             if {[get_property $net_pin direction] ne "output"} {
                 continue
             }
             set master [get_property [get_cells -of_objects $net_pin] ref_name]
             if {![string match sg13g2_IOPad* $master]} {
-                dict set drivers [get_full_name $net_pin] [list $name $value $limit]
+                dict set targets [get_full_name $net_pin] [list driver $name $value $limit]
             }
         }
     }
     if {$parsed == 0} {
         error "no slew or capacitance check was read from report_check_types"
     }
-    return $drivers
+    return $targets
+}
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$::block getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 proc repair_extracted_limits {step} {
     set report [open $::build/reports/eco_limits_$step.rpt w]
     puts $report "Pins within 10% of a slew or capacitance limit on extracted wires, slow corner"
-    puts $report [format {%-44s %-44s %-26s %-26s} pin driver from to]
+    puts $report [format {%-44s %-44s %-26s %-26s} pin repaired from to]
     set count 0
     set changed {}
     foreach pass {1 2} {
-        set drivers [limit_drivers]
-        foreach driver [dict keys $drivers] {
-            # A changed driver's old net keeps its extracted wire until it is routed again
-            if {[dict exists $changed $driver]} {
+        set targets [limit_pins]
+        foreach target [dict keys $targets] {
+            # A changed net keeps its extracted wire until it is routed again
+            if {[dict exists $changed $target]} {
                 continue
             }
-            lassign [dict get $drivers $driver] name value limit
-            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+            lassign [dict get $targets $target] kind name value limit
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $target]]]
             set master [[$inst getMaster] getName]
             set change ""
-            if {[get_property [get_pins $driver] is_clock]} {
+            if {$kind eq "load"} {
+                insert_buffer -load_pins [get_pins $target] -buffer_cell sg13g2_buf_4 \
+                    -location [pin_location $target] \
+                    -buffer_name eco_limit_$count -net_name eco_limit_net_$count
+                set change "sg13g2_buf_4 before it"
+            } elseif {[get_property [get_pins $target] is_clock]} {
                 # The clock tree keeps its balance: a clock driver is reported, not changed.
                 set change "none: clock tree"
             } elseif {[regexp {^(sg13g2_.*_)([0-9]+)$} $master -> stem drive]} {
@@ -348,11 +366,8 @@ proc repair_extracted_limits {step} {
                     }
                 }
             } elseif {[string match RM_IHPSG13_* $master]} {
-                set iterm [$inst findITerm [lindex [split $driver /] end]]
-                lassign [$iterm getAvgXY] found x y
-                set dbu [$::block getDbUnitsPerMicron]
-                insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $driver]]] \
-                    -buffer_cell sg13g2_buf_4 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $target]]] \
+                    -buffer_cell sg13g2_buf_4 -location [pin_location $target] \
                     -buffer_name eco_limit_$count -net_name eco_limit_net_$count
                 set change "sg13g2_buf_4 after it"
             }
@@ -361,15 +376,16 @@ proc repair_extracted_limits {step} {
             } elseif {![string match none:* $change]} {
                 incr count
             }
-            dict set changed $driver $change
-            puts $report [format {%-44s %-44s %-26s %-26s %s} $name $driver $master $change \
+            dict set changed $target $change
+            puts $report [format {%-44s %-44s %-26s %-26s %s} $name $target $master $change \
                 "[format %.4f $value] of [format %.4f $limit] (pass $pass)"]
         }
     }
-    puts $report "Changed drivers: $count"
+    puts $report "Repaired pins: $count"
     close $report
     return $count
 }
+
 # NEW CELLS OVER SRAMS
 # Repair puts a buffer on the straight line of its net, which can fall on an SRAM. The
 # legalizer then moves it to the nearest free row, up to 260 um away and often past the far
