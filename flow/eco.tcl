@@ -448,19 +448,21 @@ proc move_off_srams {state} {
     }
     return $moved
 }
-proc functional_repair {step} {
+proc functional_repair {step {timing_repair 1}} {
     set cells [cell_count]
     set hold_before [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
     set pins [net_pins]
     set state [placement_state]
     global_route -start_incremental
     repair_extracted_limits $step
-    # Long nets that detailed routing made slower than the global estimate break the slew
-    # and capacitance limits, and are buffered or resized here with the extracted parasitics.
-    repair_design -slew_margin 20 -cap_margin 20
-    # New and resized nets are timed on estimates until they are routed, which read up to
-    # 0.9 ns better than the extracted wires of repair buffers, so both repairs keep a margin.
-    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
+    if {$timing_repair} {
+        # Long nets that detailed routing made slower than the global estimate break the slew
+        # and capacitance limits, and are buffered or resized here with the extracted parasitics.
+        repair_design -slew_margin 20 -cap_margin 20
+        # New and resized nets are timed on estimates until they are routed, which read up to
+        # 0.9 ns better than the extracted wires of repair buffers, so both repairs keep a margin.
+        repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
+    }
     repair_timing -hold -hold_margin 0.1 -skip_pin_swap
     puts "New cells moved off SRAMs: [move_off_srams $state]"
     set locked [lock_unchanged $state]
@@ -498,6 +500,16 @@ extract $work/first_round.odb first_round
 read_spef -corner slow $work/first_round_slow.spef
 read_spef -corner fast $work/first_round_fast.spef
 incr rounds [functional_repair func_again]
+
+# LAST ROUND
+# The second round's repair_design again buffers on estimates, and in run S3 it left a
+# buf_1 270 um from u_core.u_lb1.u_macro/A_BIST_ADDR[5] (0.645 ns against 0.595). The last
+# round repairs only the pins that the extracted wires put near a limit, and hold.
+write_db $work/second_round.odb
+extract $work/second_round.odb second_round
+read_spef -corner slow $work/second_round_slow.spef
+read_spef -corner fast $work/second_round_fast.spef
+incr rounds [functional_repair limits 0]
 
 # FILLER CELLS
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
