@@ -9,8 +9,8 @@ and the register map are in the interface description (Cryolite-SBE interface, s
 "Pins", "Pad ring" and "Registers"). These notes collect what the board, the package and
 the tester need besides.
 
-Figures measured on a layout come from run S2, the whole sign-off run at the frozen
-outline below (``runs/s2_signoff.rst``).
+Figures measured on a layout come from run S4, the sign-off run of release 1.0 at the
+frozen outline below (``runs/s4_signoff.rst``).
 
 Outline and pads
 ----------------
@@ -32,10 +32,10 @@ pad row on each side        2,111.84 um, the die side less 320 um at each corner
 
 The floorplan spreads the pads of each side evenly over its pad row and snaps each to
 1 um, so the pitch is the row length divided by the pad count. The bond pads follow the
-same pitch, and ``doc/pad_list.csv`` gives every bond-pad centre of run S2.
+same pitch, and ``doc/pad_list.csv`` gives every bond-pad centre of run S4.
 
 =======  ====  =======  ==============  ==========  ====================
-side     pads  signals  core supplies   IO supply   pitch um (run S2)
+side     pads  signals  core supplies   IO supply   pitch um (run S4)
 =======  ====  =======  ==============  ==========  ====================
 west     23    17       2 VDD, 2 VSS    1 pair      91.82 (91 to 92)
 north    21    17       1 VDD, 1 VSS    1 pair      100.56 (100 to 101)
@@ -116,16 +116,16 @@ from 1.08 V to 1.32 V on VDD with 3.0 V to 3.6 V on IOVDD, over -40 C to 125 C. 
 drop are taken at the typical corner (1.2 V, 3.3 V, 25 C).
 
 At the power-virus load (frames at 45 kHz, both links busy, every SRAM running and every
-multiplier operand bit toggling) run S2 drew 150.7 mW. The pads took 51.9 mW of it, and
+multiplier operand bit toggling) run S4 drew 150.7 mW. The pads took 51.9 mW of it, and
 the core rails carried the other 98.8 mW, which is 82.3 mA in each of VDD and VSS. The
-record is ``runs/s2_virus.rst``.
+record is ``runs/s4_virus.rst``.
 
 =======  =====  ===========================  ===========  =====================================
-rail     pads   worst static drop, run S2    at 1.25 x    location in run S2
+rail     pads   worst static drop, run S4    at 1.25 x    location in run S4
 =======  =====  ===========================  ===========  =====================================
-VDD      6      8.00 mV (0.666%)             0.833%       (847.7, 1130.2) um, band L, 45.4 um
+VDD      6      7.96 mV (0.663%)             0.829%       (847.7, 1130.2) um, band L, 45.4 um
                                                           below CAL2
-VSS      6      7.08 mV (0.590%)             0.738%       (1228.6, 1693.4) um, band U, 56.6 um
+VSS      6      7.14 mV (0.595%)             0.743%       (1227.2, 1693.8) um, band U, 57.0 um
                                                           above LB0
 IOVDD    4      not analysed
 IOVSS    4      not analysed
@@ -133,20 +133,20 @@ IOVSS    4      not analysed
 
 The limit is 2% per rail at 1.25 times the virus power. The sign-off leaves the pads' own
 current out of the drop analysis and does not split the pad power between IOVDD and the
-core rails, so we give no IO current. The current into each core pad in run S2 was:
+core rails, so we give no IO current. The current into each core pad in run S4 was:
 
 =========  =======  =======  =========  =======  =======
 side       VDD pad  mA       side       VSS pad  mA
 =========  =======  =======  =========  =======  =======
 west       west0    10.8     west       west0    10.8
-west       west1    20.7     west       west1    23.5
+west       west1    20.7     west       west1    23.4
 north      north0   15.9     north      north0   16.6
 east       east0    24.1     east       east0    26.7
 south      south0   4.4      south      south0   1.7
 south      south1   6.4      south      south1   3.0
 =========  =======  =======  =========  =======  =======
 
-The east pair, near band L and the east column, carries the most. In run S2 band L drew
+The east pair, near band L and the east column, carries the most. In run S4 band L drew
 26.4 mW and the east column 13.3 mW, while the south strip drew only 6.5 mW, so the south
 pairs carry little.
 
@@ -170,8 +170,9 @@ pins              use in test mode
 ``tx_clk``        ``clk`` forwarded, as in normal operation
 ================  ==================================================================
 
-Run S2 has eight chains of 601 or 602 flops (4,814 in all) with 29 lockup latches, which
-add no shift cycle. A load therefore takes 602 shift cycles, 24.08 us at 25 MHz.
+Run S4 has eight chains of 601 or 602 flops (4,814 in all) with 30 lockup latches, which
+add no shift cycle. A load therefore takes 602 shift cycles, 24.08 us at 25 MHz. Chain i
+starts at the link input register of ``rx_data[i]``, beside that pad.
 
 ========  =========================  ===========================================
 mode      inputs                     outputs
@@ -195,11 +196,11 @@ Known limits
 limit                           figure
 ==============================  ================================================================
 core clock                      100 MHz at the slow corner (1.08 V, 125 C)
-frame rate                      at least 45 kHz sustained (45.005 kHz on the run S2 bench).
+frame rate                      at least 45 kHz sustained (45.005 kHz on the run S4 bench).
                                 A frame that finds no free frame buffer is dropped and
                                 counted.
 latency                         at most 2,160 core cycles from the last count to the last
-                                result (2,115 cycles to the ``irq`` pin on the run S2 bench)
+                                result (2,115 cycles to the ``irq`` pin on the run S4 bench)
 input bursts                    2,049 words each, ``rx_valid`` low for at least one cycle
                                 between them. The link has no retransmission, and a frame
                                 with a CRC or framing error is dropped.
@@ -211,20 +212,13 @@ output pads                     the Liberty limit of the 30 mA pads is 2.6 pF an
                                 16 mA pads (``irq``, ``spi_miso``) 2.1 pF at the slow corner,
                                 below the 5 pF board load, which their delay tables still
                                 cover
-static drop                     2% per rail at 1.25 times the virus power (0.833% on VDD
-                                and 0.738% on VSS in run S2)
+static drop                     2% per rail at 1.25 times the virus power (0.829% on VDD
+                                and 0.743% on VSS in run S4)
 layers                          signals on Metal1 to Metal5, the grid on TopMetal1 and
                                 TopMetal2
 ==============================  ================================================================
 
-Run S2 did not sign off. The misses below matter on the tester and at the hand-off, and
-each stays open with its figure:
-
-* Hold from ``rx_data[0]`` to the first flop of chain 0 misses by 0.774 ns at the slow
-  corner (0.375 ns at the fast one) in shift and capture. Until it is closed, the tester
-  should hold ``rx_data[0]`` for 1 ns after the ``clk`` edge at the pin.
-* Three nets miss the slew limit (worst 1.043 ns against 1.0 at an SRAM's BIST enable) and
-  eight drivers the capacitance limit (worst 323.5 fF against 300), at the slow corner.
-* The die's Liberty model has no path from ``clk`` to ``tx_clk``, so the output link cannot
-  be timed from it; the netlist with SPEF serves there. Its setup arcs also leave out the
-  5% derate, which makes ``rx_data`` about 0.6 ns optimistic against the flat timing.
+Run S4 signed off with every check passed. One limit of the hand-off views remains. The
+die's Liberty model has no path from ``clk`` to ``tx_clk``, so the output link cannot be
+timed from it, and the netlist with SPEF serves there. Its setup arcs also leave out the 5%
+derate, which makes ``rx_data`` about 0.6 ns optimistic against the flat timing.

@@ -83,3 +83,23 @@ scan-input hold, shift               -0.774 ns    met          -0.772 ns    -0.7
 
 T2 and T3 ran on S2's chains, so their scan-input hold stays as in S2; the chain heads take
 effect from the scan stage on.
+
+Whole runs
+----------
+
+S3 (``s3_run.rst``) built the chain heads from the scan stage on, and the ECO of 73c9749.
+Hold passed in every mode at every corner, and one slew miss was left: the second round's
+``repair_design`` had put a buf_1 270 um from ``u_core.u_lb1.u_macro/A_BIST_ADDR[5]``
+(0.645 ns against 0.595). The ECO now ends with a round on the second round's extracted
+wires that repairs only pins near a limit, and hold (commit 96b7754). S4 ran that ECO on
+S3's routed database and passed every item.
+
+=====================================  ===========  ===========  ===========
+item, slow corner unless named         S2           S3           S4
+=====================================  ===========  ===========  ===========
+scan-input hold, shift and capture     -0.774 ns    met          met
+hold WNS over modes, fast              -0.375 ns    +0.026 ns    +0.026 ns
+slew misses                            3            1            0
+capacitance misses                     8            0            0
+setup WNS, func                        +0.190 ns    +0.281 ns    +0.281 ns
+=====================================  ===========  ===========  ===========

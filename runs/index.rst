@@ -87,3 +87,23 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router and kit deck)
      - 773,163
      - ``s2_signoff.rst``, ``c1_closure.rst``, ``s2_virus.rst``
+   * - S3
+     - clean clone, flow of 0a5b930 (ECO of 73c9749)
+     - GDS (sign-off of slack, electrical and clocks only)
+     - +0.281
+     - 0.000
+     - +0.026
+     - 0
+     - 0 (router)
+     - not measured
+     - ``s3_run.rst``, ``c2_closure.rst``
+   * - S4
+     - S3's stages to detailed routing, ECO to views of 96b7754
+     - sign-off (PASS, record and release runs)
+     - +0.281
+     - 0.000
+     - +0.026
+     - 0
+     - 0 (router and kit deck)
+     - 773,479
+     - ``s4_signoff.rst``, ``c2_closure.rst``, ``s4_virus.rst``

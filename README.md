@@ -8,37 +8,37 @@ integrals per pixel leave on a 16-bit link to the module FPGA. Control, calibrat
 and memory test run over SPI. The chip is one flat level, `cryolite_sbe`, with its pad ring
 of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
-![Layout of run S2 with its SRAMs and logic bands](runs/layout_s2.png)
+![Layout of run S4 with its SRAMs and logic bands](runs/layout_s4.png)
 
 ## Status
 
-The design is **not signed off**. Run S2, the whole sign-off run at the 56% outline
-(`runs/s2_signoff.rst`), ended in `SIGNOFF FAIL`. Timing is met in every mode at every
-corner except hold at one endpoint in shift and capture (`rx_data[0]` to the SCD pin of
-chain 0's first flop, -0.774 ns at the slow corner), and 3 slew and 8 capacitance
-misses remain at the slow corner; each stands in `signoff/pending` with its figure and
-cause. Every item that run S1 left open has a fix in the flow, and all but these closed.
-Run S2 built the flow of commit 4667501 (its ECO stage at b0b0194) in a clean clone and
-judged it with the constraints and configuration of 039cdd3; the record says why the
-last step ran outside make. Figures below come from run S2 unless a row says otherwise.
+The design is **signed off**. Run S4 (`runs/s4_signoff.rst`) judged the flow of commit
+96b7754 twice: `signoff run --record` gave `SIGNOFF PASS` with 28 checks passed, and
+`signoff run --release` against that record gave `SIGNOFF PASS` too. The project's own
+scripts passed with it (scan shift through all eight chains, the four-state reset check,
+the floorplan check and the drop per rail), and `signoff/pending` is empty. S4 took the
+stages up to detailed routing from run S3, a whole run from an empty folder in a clean
+clone with the same stage scripts, and ran the ECO, finishing, GDS and views stages
+itself. Figures below come from run S4 unless a row says otherwise.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.190 ns | run S2 |
-| hold, func | met at every corner | met, WNS +0.030 ns | run S2 |
-| shift and capture | met at every corner | setup met; hold -0.774 ns at one scan-in endpoint | run S2 |
-| port budgets and port-register skew | budgets of the limits, skew within 0.5 ns | met in every mode (0.456 in capture against 0.5, 0.609 in shift against 1.2 ns worst) | run S2 |
-| slew, capacitance, fanout | Liberty and SDC limits | 3 slew and 8 capacitance misses at the slow corner | run S2 |
-| frame rate | at least 45 kHz sustained | 45.005 kHz | run S2 (bench `test=workload`) |
-| latency | at most 2,160 core cycles | 2,115 | run S2 (bench `test=workload`) |
-| static IR drop | 2% per rail at 1.25 x virus power | VDD 0.833%, VSS 0.738% (8.00 and 7.08 mV at 1 x) | run S2, `scripts/ir_report.py` |
-| virus power | | 150.7 mW | run S2 |
+| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.281 ns | run S4 |
+| hold | met in every mode at every corner | met, WNS +0.026 ns (shift and capture, fast), func +0.061 ns | run S4 |
+| shift and capture | met at every corner | met | run S4 |
+| port budgets and port-register skew | budgets of the limits, skew within 0.5 ns | met in every mode (0.386 ns in capture against 0.5, 0.555 ns for spi_sclk against 1.2) | run S4 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | run S4 |
+| frame rate | at least 45 kHz sustained | 45.005 kHz | run S4 (bench `test=workload`) |
+| latency | at most 2,160 core cycles | 2,115 | run S4 (bench `test=workload`) |
+| static IR drop | 2% per rail at 1.25 x virus power | VDD 0.829%, VSS 0.743% (7.96 and 7.14 mV at 1 x) | run S4, `scripts/ir_report.py` |
+| virus power | | 150.7 mW | run S4 |
 | cells | about 31,000 (limit 62,000) | 44,750 after synthesis, 36,037 without buffers and ties | synthesis at RTL freeze |
-| outline | 2,751.84 um square die at 56% | 2,751.84 um die, 2,026.08 um core, 56.1% at floorplan, 60.3% routed | run S2 |
-| signal layers | Metal5 and below | met, port pins on Metal5 | run S2 |
-| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S2 |
-| scan | 8 chains within 2% | 601 to 602 flops, 29 lockup latches, shift simulation passes | run S2 |
-| bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S2 |
+| outline | 2,751.84 um square die at 56% | 2,751.84 um die, 2,026.08 um core, 56.1% at floorplan, 60.3% routed | run S4 |
+| signal layers | Metal5 and below | met, port pins on Metal5 | run S4 |
+| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S4 |
+| scan | 8 chains within 2% | 601 to 602 flops, 30 lockup latches, shift simulation passes | run S4 |
+| bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S4 |
+| CI | about 20 minutes | 22 min 19 s on a clean clone of 96b7754 | `.ci/run` at 8 threads |
 
 ### Closed
 
@@ -51,27 +51,33 @@ last step ran outside make. Figures below come from run S2 unless a row says oth
 - Constraints for func, shift and capture, with the capture outputs timed against
   `tx_clk` as the tester strobes them.
 - The flow from synthesis to GDS at the frozen outline: port registers by their pads on
-  clock branches at their domain's mean, scan chains, clock trees, a two-round post-route
-  ECO and fill; output and input link timing, port-register skew and port pins on Metal5,
-  which run S1 missed, are met in run S2.
-- Hand-off views (`make views`), the generated pad list and the labelled layout picture.
+  clock branches at their domain's mean, scan chains that start at the link input
+  registers, clock trees, a three-round post-route ECO that reads the slew and
+  capacitance limits off extracted wires, and fill.
+- Hand-off views (`make views`), the generated pad list, the labelled layout picture and
+  the power-virus record (`runs/s4_virus.rst`).
+- The items that runs S1 and S2 left open (`runs/c1_closure.rst`, `runs/c2_closure.rst`).
 
 ### Open
 
-- Hold at one scan-in endpoint in shift and capture (-0.774 ns): the ECO's functional
-  round undoes test-mode delay on a pin that func mode bounds from `rx_clk`. The next run
-  needs a lockup latch at each chain head, or the test-mode delay cells kept out of the
-  functional repair.
-- 3 slew and 8 capacitance misses at the slow corner after the ECO.
-- Not signed off, so no release run with `--release` was made on S2; the figures of S2
-  are recorded in `runs/signoff.csv` (24 figures).
+- CI takes about 22 minutes against its 20-minute aim. Timing-driven global placement of
+  the 45,000-cell netlist takes 19 of them, and a faster placement would no longer be the
+  one that the flow builds.
+- The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
+  the 5% derate, so the output link is timed from the netlist and SPEF at the hand-off.
+- Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw) stay
+  listed in `tb/README.rst`, each with the reason that no pin shows it.
 
 ## Release 1.0
 
-Release 1.0 is not made: it needs a whole run that gives `SIGNOFF PASS`, which run S2
-did not. The commit that run S2 judged, 039cdd3, holds the frozen RTL, the flow with every
-fix above, the hand-off views and pad list, the integration notes and the virus workload;
-its open items are listed above.
+Release 1.0 is the design and flow of commit 96b7754, signed off by run S4, with the
+record that S4 wrote (`runs/signoff.csv`) and the documents of the commit that lands them.
+That commit changes no file that the flow reads. It holds:
+
+- the frozen RTL and the bench, with the virus workload,
+- the constraints of the three modes and the flow from synthesis to GDS and views,
+- the pad list generated from the S4 database and the integration notes,
+- the sign-off configuration and the record of S4.
 
 ## RTL freeze
 
