@@ -26,7 +26,7 @@ The record run::
     SIGNOFF PASS cryolite_sbe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     signoff scripts: 5 passed, 0 failed
 
-The release run: see the end of this record.
+The release run: it did not finish, see the end of this record.
 
 Passed in the record run: design, bench (12 runs), coverage (lines 100%, branches 98.7%),
 mutants (28 of 30, 17 of 20), gatesim (24 of 24), size, equiv, rtl, structure, crossings,
@@ -92,3 +92,12 @@ model against the flat timing of the final database (func, slow)::
 
 As in S2, the model leaves out the 5% derate and has no path from ``clk`` to the forwarded
 ``tx_clk``, so the output link is timed from the netlist and SPEF, not from the Liberty view.
+
+The release run
+---------------
+
+The release run, ``signoff run signoff/cryolite_sbe.toml --release -j 14`` on the S4 build
+folder against the record above, started after the record run and was stopped before it
+ended, when the machine was replaced and the build folder of S4 was lost with it. It gave
+no verdict. The release run is made again on a rebuild of commit 96b7754 from an empty
+build folder (run S5, ``s5_release.rst``).

@@ -12,14 +12,16 @@ of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
 ## Status
 
-The design is **signed off**. Run S4 (`runs/s4_signoff.rst`) judged the flow of commit
-96b7754 twice: `signoff run --record` gave `SIGNOFF PASS` with 28 checks passed, and
-`signoff run --release` against that record gave `SIGNOFF PASS` too. The project's own
-scripts passed with it (scan shift through all eight chains, the four-state reset check,
-the floorplan check and the drop per rail), and `signoff/pending` is empty. S4 took the
-stages up to detailed routing from run S3, a whole run from an empty folder in a clean
-clone with the same stage scripts, and ran the ECO, finishing, GDS and views stages
-itself. Figures below come from run S4 unless a row says otherwise.
+The design is **signed off** by the record run of S4 (`runs/s4_signoff.rst`), which judged
+the flow of commit 96b7754: `signoff run --record` gave `SIGNOFF PASS` with 28 checks
+passed and wrote `runs/signoff.csv`. The release run, `signoff run --release` against that
+record, had not finished when the build folder of S4 was lost; it runs again on a rebuild
+of the same commit (run S5), and this paragraph gives its verdict once it ends. The
+project's own scripts passed with the record run (scan shift through all eight chains, the
+four-state reset check, the floorplan check and the drop per rail), and `signoff/pending`
+is empty. S4 took the stages up to detailed routing from run S3, a whole run from an empty
+folder in a clean clone with the same stage scripts, and ran the ECO, finishing, GDS and
+views stages itself. Figures below come from run S4 unless a row says otherwise.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -112,7 +114,7 @@ the flow platform in `$FLOW_HOME`.
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make gds` | the whole flow to `build/flow/6_final.gds` |
 | `make views` | hand-off views from the final database into `build/flow/views` |
-| `make signoff` | the whole flow, the views, every sign-off check and the project's own scripts; `SIGNOFF_ARGS="--release --record"` makes it the release run |
+| `make signoff` | the whole flow, the views, every sign-off check and the project's own scripts; `SIGNOFF_ARGS=--record` writes the record, and a later `SIGNOFF_ARGS=--release` is the release run against it (the command refuses both in one run) |
 | `make pad_list RUN=name` | regenerates `doc/pad_list.csv` from the final database |
 | `make layout_picture RUN=name` | the labelled layout picture |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
