@@ -9,8 +9,9 @@ and the register map are in the interface description (Cryolite-SBE interface, s
 "Pins", "Pad ring" and "Registers"). These notes collect what the board, the package and
 the tester need besides.
 
-Figures measured on a layout come from run S4, the sign-off run of release 1.0 at the
-frozen outline below (``runs/s4_signoff.rst``).
+Figures measured on a layout come from run S4, the record run of release 1.0 at the frozen
+outline below (``runs/s4_signoff.rst``). The release run S5 rebuilt that layout from an
+empty build folder to the same figures (``runs/s5_release.rst``).
 
 Outline and pads
 ----------------
@@ -32,7 +33,7 @@ pad row on each side        2,111.84 um, the die side less 320 um at each corner
 
 The floorplan spreads the pads of each side evenly over its pad row and snaps each to
 1 um, so the pitch is the row length divided by the pad count. The bond pads follow the
-same pitch, and ``doc/pad_list.csv`` gives every bond-pad centre of run S4.
+same pitch, and ``doc/pad_list.csv`` gives every bond-pad centre of run S5 (the same as S4).
 
 =======  ====  =======  ==============  ==========  ====================
 side     pads  signals  core supplies   IO supply   pitch um (run S4)
@@ -218,7 +219,7 @@ layers                          signals on Metal1 to Metal5, the grid on TopMeta
                                 TopMetal2
 ==============================  ================================================================
 
-Run S4 signed off with every check passed. One limit of the hand-off views remains. The
+Runs S4 and S5 signed off with every check passed. One limit of the hand-off views remains. The
 die's Liberty model has no path from ``clk`` to ``tx_clk``, so the output link cannot be
 timed from it, and the netlist with SPEF serves there. Its setup arcs also leave out the 5%
 derate, which makes ``rx_data`` about 0.6 ns optimistic against the flat timing.

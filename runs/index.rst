@@ -99,7 +99,7 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - ``s3_run.rst``, ``c2_closure.rst``
    * - S4
      - S3's stages to detailed routing, ECO to views of 96b7754
-     - sign-off (PASS, record and release runs)
+     - sign-off (PASS in the record run; the release run gave no verdict)
      - +0.281
      - 0.000
      - +0.026
@@ -107,3 +107,13 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router and kit deck)
      - 773,479
      - ``s4_signoff.rst``, ``c2_closure.rst``, ``s4_virus.rst``
+   * - S5
+     - empty build folder, fresh checkout of 1bda793 (flow of 96b7754)
+     - sign-off (``make signoff`` PASS; release run PASS)
+     - +0.281
+     - 0.000
+     - +0.026
+     - 0
+     - 0 (router and kit deck)
+     - 773,479
+     - ``s5_release.rst``

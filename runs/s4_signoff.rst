@@ -62,7 +62,8 @@ Figures
 figure                             S4
 =================================  ====================================================
 setup WNS, func, slow              +0.281 ns
-hold WNS                           +0.026 ns (shift and capture, fast); func +0.061 fast
+hold WNS                           +0.026 ns (shift and capture, fast); func +0.036 fast
+                                   (see the note below the table)
 port skew, slow                    func 0.384 ns clk, 0.116 rx_clk, 0.555 spi_sclk (limit
                                    1.2); capture 0.386 (limit 0.5); shift 0.386 (limit 1.2)
 router violations                  0
@@ -75,6 +76,11 @@ worst static drop                  VDD 7.96 mV (0.663%), VSS 7.14 mV (0.595%); 0
 scan chains                        8 of 601 to 602 flops, 30 lockup latches
 bench                              45.005 kHz, 2,115 cycles latency
 =================================  ====================================================
+
+Note on the func hold figure: this record first gave +0.061 ns for func at the fast
+corner, a figure that is not in the sign-off's report. Run S5 rebuilt the same layout to
+the last figure (``s5_release.rst``), and its report gives 0.03575 ns for func at the fast
+corner, which the row now shows.
 
 The labelled layout is ``runs/layout_s4.png``, the placement of the final database
 ``runs/routed_s4.png`` and the power-virus record ``s4_virus.rst``.

@@ -8,39 +8,39 @@ integrals per pixel leave on a 16-bit link to the module FPGA. Control, calibrat
 and memory test run over SPI. The chip is one flat level, `cryolite_sbe`, with its pad ring
 of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
-![Layout of run S4 with its SRAMs and logic bands](runs/layout_s4.png)
+![Layout of run S5 with its SRAMs and logic bands](runs/layout_s5.png)
 
 ## Status
 
-The design is **signed off** by the record run of S4 (`runs/s4_signoff.rst`), which judged
-the flow of commit 96b7754: `signoff run --record` gave `SIGNOFF PASS` with 28 checks
-passed and wrote `runs/signoff.csv`. The release run, `signoff run --release` against that
-record, had not finished when the build folder of S4 was lost; it runs again on a rebuild
-of the same commit (run S5), and this paragraph gives its verdict once it ends. The
-project's own scripts passed with the record run (scan shift through all eight chains, the
-four-state reset check, the floorplan check and the drop per rail), and `signoff/pending`
-is empty. S4 took the stages up to detailed routing from run S3, a whole run from an empty
-folder in a clean clone with the same stage scripts, and ran the ECO, finishing, GDS and
-views stages itself. Figures below come from run S4 unless a row says otherwise.
+The design is **signed off**. Run S5 (`runs/s5_release.rst`) rebuilt release 1.0 from an
+empty build folder in a fresh checkout of commit 1bda793, whose design, flow and sign-off
+files equal those of 96b7754, and judged it twice: `make signoff` gave `SIGNOFF PASS` with
+30 checks passed, the record among them, and the release run `signoff run --release` gave
+`SIGNOFF PASS` with the same 30 checks. The project's own scripts passed with it (scan shift through all eight
+chains, the four-state reset check, the floorplan check and the drop per rail), and
+`signoff/pending` is empty. The record `runs/signoff.csv` was written by run S4
+(`runs/s4_signoff.rst`), whose layout S5 rebuilt to the last figure; the release run of S4
+gave no verdict, since the machine was replaced before it ended. Figures below come from
+run S5 unless a row says otherwise.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.281 ns | run S4 |
-| hold | met in every mode at every corner | met, WNS +0.026 ns (shift and capture, fast), func +0.061 ns | run S4 |
-| shift and capture | met at every corner | met | run S4 |
-| port budgets and port-register skew | budgets of the limits, skew within 0.5 ns | met in every mode (0.386 ns in capture against 0.5, 0.555 ns for spi_sclk against 1.2) | run S4 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | run S4 |
-| frame rate | at least 45 kHz sustained | 45.005 kHz | run S4 (bench `test=workload`) |
-| latency | at most 2,160 core cycles | 2,115 | run S4 (bench `test=workload`) |
-| static IR drop | 2% per rail at 1.25 x virus power | VDD 0.829%, VSS 0.743% (7.96 and 7.14 mV at 1 x) | run S4, `scripts/ir_report.py` |
-| virus power | | 150.7 mW | run S4 |
-| cells | about 31,000 (limit 62,000) | 44,750 after synthesis, 36,037 without buffers and ties | synthesis at RTL freeze |
-| outline | 2,751.84 um square die at 56% | 2,751.84 um die, 2,026.08 um core, 56.1% at floorplan, 60.3% routed | run S4 |
-| signal layers | Metal5 and below | met, port pins on Metal5 | run S4 |
-| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S4 |
-| scan | 8 chains within 2% | 601 to 602 flops, 30 lockup latches, shift simulation passes | run S4 |
-| bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S4 |
-| CI | about 20 minutes | 22 min 19 s on a clean clone of 96b7754 | `.ci/run` at 8 threads |
+| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.281 ns | run S5 |
+| hold | met in every mode at every corner | met, WNS +0.026 ns (shift and capture, fast), func +0.036 ns (fast) | run S5 |
+| shift and capture | met at every corner | met | run S5 |
+| port budgets and port-register skew | budgets of the limits, skew within 0.5 ns | met in every mode (0.386 ns in capture against 0.5, 0.555 ns for spi_sclk against 1.2) | run S5 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | run S5 |
+| frame rate | at least 45 kHz sustained | 45.005 kHz | run S5 (bench `test=workload`) |
+| latency | at most 2,160 core cycles | 2,115 | run S5 (bench `test=workload`) |
+| static IR drop | 2% per rail at 1.25 x virus power | VDD 0.829%, VSS 0.743% (7.96 and 7.14 mV at 1 x) | run S5, `scripts/ir_report.py` |
+| virus power | | 150.7 mW | run S5 |
+| cells | about 31,000 (limit 62,000) | 44,750 after synthesis, 36,037 without buffers and ties (44,811 and 36,034 in run S5) | synthesis at RTL freeze; run S5's size check |
+| outline | 2,751.84 um square die at 56% | 2,751.84 um die, 2,026.08 um core, 56.1% at floorplan, 60.3% routed | run S5 |
+| signal layers | Metal5 and below | met, port pins on Metal5 | run S5 |
+| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S5 |
+| scan | 8 chains within 2% | 601 to 602 flops, 30 lockup latches, shift simulation passes | run S5 |
+| bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S5 |
+| CI | about 20 minutes | 20 min 33 s on a clean clone of 1bda793 (22 min 19 s on 96b7754) | `.ci/run` at 8 threads, empty HOME |
 
 ### Closed
 
@@ -62,9 +62,10 @@ views stages itself. Figures below come from run S4 unless a row says otherwise.
 
 ### Open
 
-- CI takes about 22 minutes against its 20-minute aim. Timing-driven global placement of
-  the 45,000-cell netlist takes 19 of them, and a faster placement would no longer be the
-  one that the flow builds.
+- CI takes 20 to 22 minutes against its 20-minute aim (20 min 33 s on a clean clone of
+  1bda793 with a flow build of 7 threads beside it, 22 min 19 s on 96b7754). Timing-driven
+  global placement of the 45,000-cell netlist takes 18 to 19 of them, and a faster
+  placement would no longer be the one that the flow builds.
 - The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
   the 5% derate, so the output link is timed from the netlist and SPEF at the hand-off.
 - Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw) stay
@@ -72,14 +73,15 @@ views stages itself. Figures below come from run S4 unless a row says otherwise.
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 96b7754, signed off by run S4, with the
-record that S4 wrote (`runs/signoff.csv`) and the documents of the commit that lands them.
-That commit changes no file that the flow reads. It holds:
+Release 1.0 is the design and flow of commit 96b7754, signed off by run S5 (`make signoff`
+and `signoff run --release` on a rebuild from an empty build folder), with the record that
+run S4 wrote (`runs/signoff.csv`) and the documents of the commit that lands them. The
+commits after 96b7754 change no file that the flow reads. It holds:
 
 - the frozen RTL and the bench, with the virus workload,
 - the constraints of the three modes and the flow from synthesis to GDS and views,
-- the pad list generated from the S4 database and the integration notes,
-- the sign-off configuration and the record of S4.
+- the pad list generated from the S5 database and the integration notes,
+- the sign-off configuration, the record of S4 and the release run S5.
 
 ## RTL freeze
 
