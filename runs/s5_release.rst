@@ -94,3 +94,46 @@ CI
 S5: ``ci: 6 passed, 0 failed`` in 20 min 33 s (model tests, the function sign-off groups,
 the four-state reset check, placement, the early sign-off of the placed database and the
 floorplan check).
+
+Own checks against bad inputs
+-----------------------------
+
+``tests/bad_inputs.sh`` gives each of the project's own sign-off scripts one bad input,
+made from the S5 build, and expects the script's own failure message. Its output on the S5
+build folder, with the four-state check as it now stands::
+
+    caught: ir_per_rail (VDD 32.96 2.746 3.433 FILLER_203_1009 Metal1 (847.7, 1130.2) um OVER)
+    caught: pad_list (FAIL east position 3: irq, build/bad_inputs/interface.rst has VSS)
+    caught: scan_shift (SCAN SHIFT FAIL: 1 of 8 chains)
+    caught: xprop_tx_clk_on (XPROP FAIL)
+    caught: xprop_irq (XPROP FAIL)
+    bad inputs: 5 caught, 0 missed
+
+The bad inputs: VDD node voltages lowered by 25 mV; ``irq`` and a VSS pad swapped in a copy
+of the interface's pad-order table; the final netlist with one flop's scan data pin tied
+low; and two copies of the RTL in which a register keeps its value through reset, the
+forwarded-clock enable ``tx_clk_on`` and the ``irq`` register. The floorplan check's bad
+input is the S1 database (``c1_closure.rst``). The script is not part of ``make ci`` or
+``make signoff``, since it needs a finished layout.
+
+The four-state reset check changed
+----------------------------------
+
+The first run of these cases found that the four-state reset check (``tests/xprop``) passed
+both RTL copies:
+
+- It sampled the outputs at the rising edge of ``clk``, where ``tx_clk``, which follows
+  ``clk`` through its gate, has not yet risen, so an unknown gate enable never showed.
+- It started at 300 ns, ten core cycles after the reset release, by which time the ``irq``
+  register without a reset had loaded a known value.
+
+Looking into an earlier start showed why it started late, and one more fault: ``spi_miso``
+comes from the SPI shift register, whose clear (``spi_cs_n`` high) the bench holds from time
+zero, which gives no edge in simulation, so it reads unknown until the first rising
+``spi_sclk`` edge at 120 ns; and Icarus's ``$isunknown`` stayed true once it had been true
+(from a start at 20 ns it counted all 656 samples, though the outputs were known from
+121 ns). The check now samples 1 ns after each edge of ``clk``, starts at 130 ns with
+``rst_n`` still low, and tests the outputs with a reduction XOR compared with ``x``. On the
+RTL it passes (``checked 634 half cycles from 130 ns, 0 with an unknown control output``),
+and it catches both copies. The S5 sign-off scripts above ran the check before this change;
+the RTL and the layout are the same.

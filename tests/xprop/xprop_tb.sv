@@ -1,4 +1,4 @@
-// Four-state check that no control output is unknown after reset.
+// Four-state check that no control output is unknown in the last 70 ns of reset or after it.
 `timescale 1ns/1ps
 module xprop_tb;
 
@@ -13,7 +13,7 @@ module xprop_tb;
     wire irq;
     wire spi_miso;
     integer unknown_cycles = 0;
-    integer checked_cycles = 0;
+    integer checked_cycles = 0;  // half cycles of clk
 
     always #5 clk = ~clk;
     always #5.05 rx_clk = ~rx_clk;
@@ -54,10 +54,18 @@ module xprop_tb;
     end
 
     // CHECK
-    always @(posedge clk) begin
-        if ($time > 300) begin
+    // The outputs are sampled 1 ns after each edge of clk, so that tx_clk, which follows
+    // clk through its gate, is seen in both of its phases and not at the edge itself.
+    // Checking starts at 130 ns, with rst_n still low: spi_miso comes from the SPI shift
+    // register, whose clear (spi_cs_n high) is held from time zero and so gives no edge in
+    // simulation; it reads unknown until the first rising spi_sclk edge at 120 ns.
+    // Icarus's $isunknown stayed true once it had been true (it counted every sample after
+    // the first unknown one), so the test is a reduction XOR compared with x.
+    always @(clk) begin
+        #1;
+        if ($time > 130) begin
             checked_cycles = checked_cycles + 1;
-            if ($isunknown({tx_clk, tx_valid, tx_data, irq, spi_miso})) begin
+            if ((^{tx_clk, tx_valid, tx_data, irq, spi_miso}) === 1'bx) begin
                 unknown_cycles = unknown_cycles + 1;
                 if (unknown_cycles <= 5) begin
                     $display("unknown output at %t: tx_clk=%b tx_valid=%b tx_data=%h irq=%b spi_miso=%b",
@@ -69,7 +77,7 @@ module xprop_tb;
 
     initial begin
         #3300;
-        $display("checked %0d cycles after reset, %0d with an unknown control output", checked_cycles, unknown_cycles);
+        $display("checked %0d half cycles from 130 ns, %0d with an unknown control output", checked_cycles, unknown_cycles);
         if (unknown_cycles == 0 && checked_cycles > 200) begin
             $display("XPROP PASS");
         end else begin

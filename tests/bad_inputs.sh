@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# Feeds each of the project's own sign-off scripts one bad input and expects it to fail
+# with its own failure message. A script that passes the bad input, or stops without that
+# message (a crash), is a miss.
+#
+#   BUILD=build/flow IR=build/signoff/cryolite_sbe/ir bash tests/bad_inputs.sh
+#
+# It needs a finished flow (6_final.odb, 6_final.v, the chain report) and the ir folder of
+# a sign-off run. The floorplan check's bad input is the database of run S1, which no
+# rebuild makes again; its failure is in runs/c1_closure.rst.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/flow}
+ir=${IR:-build/signoff/cryolite_sbe/ir}
+work=build/bad_inputs
+caught=0
+missed=0
+
+for file in "$build/6_final.odb" "$build/6_final.v" "$build/reports/scan_chains.rpt" \
+            "$ir/VDD.voltage.csv" "$ir/VSS.voltage.csv"; do
+    [ -s "$file" ] || { echo "bad inputs: $file is missing"; exit 1; }
+done
+rm -rf "$work"
+mkdir -p "$work"
+
+# $1 case name, $2 message the check prints when it fails, then the command
+expect_fail() {
+    local name=$1 message=$2
+    shift 2
+    if "$@" > "$work/$name.log" 2>&1; then
+        echo "MISSED: $name passed its bad input (log $work/$name.log)"
+        missed=$((missed + 1))
+    elif grep -q -- "$message" "$work/$name.log"; then
+        echo "caught: $name ($(grep -m 1 -- "$message" "$work/$name.log" | tr -s ' '))"
+        caught=$((caught + 1))
+    else
+        echo "MISSED: $name stopped without '$message' (log $work/$name.log)"
+        missed=$((missed + 1))
+    fi
+}
+
+# DROP PER RAIL
+# The VDD node voltages lowered by 25 mV: 2.1% of 1.2 V before the 1.25 factor.
+mkdir -p "$work/ir"
+cp "$ir/VSS.voltage.csv" "$work/ir/"
+python3 - "$ir/VDD.voltage.csv" "$work/ir/VDD.voltage.csv" <<'EOF'
+import csv, sys
+with open(sys.argv[1], newline="") as source, open(sys.argv[2], "w", newline="") as target:
+    reader = csv.DictReader(source)
+    writer = csv.DictWriter(target, fieldnames=reader.fieldnames)
+    writer.writeheader()
+    for row in reader:
+        row["Voltage"] = f"{float(row['Voltage']) - 0.025:.6f}"
+        writer.writerow(row)
+EOF
+expect_fail ir_per_rail "OVER" python3 scripts/ir_report.py "$work/ir"
+
+# PAD LIST
+# An interface document with irq and VSS swapped on the east side.
+sed 's/^east     23     IOVSS, IOVDD, ``irq``, VSS,/east     23     IOVSS, IOVDD, VSS, ``irq``,/' \
+    doc/interface.rst > "$work/interface.rst"
+if cmp -s doc/interface.rst "$work/interface.rst"; then
+    echo "bad inputs: the east row of the pad-order table was not found"
+    exit 1
+fi
+expect_fail pad_list "FAIL  east position 3" \
+    openroad -no_init -no_splash -exit -python scripts/pad_list.py "$build/6_final.odb" \
+    "$work/interface.rst" "$work/pad_list.csv"
+
+# SCAN SHIFT
+# The final netlist with the scan data pin of one flop tied low, which cuts its chain.
+python3 - "$build/6_final.v" "$work/6_final_cut.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+cut, count = re.subn(r"\.SCD\((?!1'b)[^)]*\)", ".SCD(1'b0)", text, count=1)
+if count != 1:
+    sys.exit("no scan data pin found")
+open(sys.argv[2], "w").write(cut)
+EOF
+expect_fail scan_shift "SCAN SHIFT FAIL" env BUILD="$build" python3 scripts/scan_shift_sim.py \
+    --netlist "$work/6_final_cut.v" --work "$work/scan_sim"
+
+# FOUR-STATE RESET
+# $1 case name, $2 the reset assignment in rtl/regs.sv, $3 its replacement
+xprop_case() {
+    local name=$1 line=$2 replacement=$3
+    local copy=$work/$name
+    mkdir -p "$copy/scripts" "$copy/tests"
+    cp -r rtl design.json "$copy/"
+    cp -r tests/xprop "$copy/tests/"
+    cp scripts/xprop_sim.sh "$copy/scripts/"
+    LINE=$line REPLACEMENT=$replacement python3 - "$copy/rtl/regs.sv" <<'EOF2'
+import os, sys
+text = open(sys.argv[1]).read()
+line, replacement = os.environ["LINE"], os.environ["REPLACEMENT"]
+if text.count(line) != 1:
+    sys.exit(f"bad inputs: '{line.strip()}' is not in rtl/regs.sv once")
+open(sys.argv[1], "w").write(text.replace(line, replacement))
+EOF2
+    [ $? -eq 0 ] || exit 1
+    expect_fail "$name" "XPROP FAIL" env BUILD=build/xprop bash "$copy/scripts/xprop_sim.sh"
+}
+# The forwarded-clock enable keeps its value through reset: tx_clk stays unknown until
+# software writes CTRL.
+xprop_case xprop_tx_clk_on "            tx_clk_on <= 1'b1;" "            tx_clk_on <= tx_clk_on;"
+# The irq register keeps its value through reset: irq is unknown while rst_n is low.
+xprop_case xprop_irq "            irq <= 1'b0;" "            irq <= irq;"
+
+echo "bad inputs: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]

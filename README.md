@@ -59,6 +59,11 @@ run S5 unless a row says otherwise.
 - Hand-off views (`make views`), the generated pad list, the labelled layout picture and
   the power-virus record (`runs/s4_virus.rst`).
 - The items that runs S1 and S2 left open (`runs/c1_closure.rst`, `runs/c2_closure.rst`).
+- Each of the project's own sign-off scripts fails on a bad input (`tests/bad_inputs.sh`,
+  5 of 5 caught on the S5 build). The first try found two bad RTL copies that the
+  four-state reset check passed; the check now samples after each clock edge and from
+  130 ns, before the reset release, and passes on the RTL (`runs/s5_release.rst`). S5's
+  sign-off scripts ran the check as it was before.
 
 ### Open
 
@@ -117,6 +122,7 @@ the flow platform in `$FLOW_HOME`.
 | `make gds` | the whole flow to `build/flow/6_final.gds` |
 | `make views` | hand-off views from the final database into `build/flow/views` |
 | `make signoff` | the whole flow, the views, every sign-off check and the project's own scripts; `SIGNOFF_ARGS=--record` writes the record, and a later `SIGNOFF_ARGS=--release` is the release run against it (the command refuses both in one run) |
+| `bash tests/bad_inputs.sh` | each own sign-off script on a bad input made from a finished build and its sign-off run |
 | `make pad_list RUN=name` | regenerates `doc/pad_list.csv` from the final database |
 | `make layout_picture RUN=name` | the labelled layout picture |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
