@@ -93,7 +93,10 @@ CI
 ``.ci/run`` on a clean clone of 1bda793 with an empty ``HOME``, beside the flow build of
 S5: ``ci: 6 passed, 0 failed`` in 20 min 33 s (model tests, the function sign-off groups,
 the four-state reset check, placement, the early sign-off of the placed database and the
-floorplan check).
+floorplan check). On clean clones of the later commits: 84f3e39 in 23 min 28 s (with the
+bad-input cases running beside it) and 8495154, with the changed four-state check, in
+23 min 6 s with nothing beside it; both ``ci: 6 passed, 0 failed``. Global placement took
+18.3 and 20.7 minutes of the first and last.
 
 Own checks against bad inputs
 -----------------------------

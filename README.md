@@ -40,7 +40,7 @@ run S5 unless a row says otherwise.
 | DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S5 |
 | scan | 8 chains within 2% | 601 to 602 flops, 30 lockup latches, shift simulation passes | run S5 |
 | bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S5 |
-| CI | about 20 minutes | 20 min 33 s on a clean clone of 1bda793 (22 min 19 s on 96b7754) | `.ci/run` at 8 threads, empty HOME |
+| CI | about 20 minutes | 23 min 6 s on a clean clone of 8495154 (20 min 33 s on 1bda793, 23 min 28 s on 84f3e39) | `.ci/run` at 8 threads, empty HOME |
 
 ### Closed
 
@@ -67,10 +67,10 @@ run S5 unless a row says otherwise.
 
 ### Open
 
-- CI takes 20 to 22 minutes against its 20-minute aim (20 min 33 s on a clean clone of
-  1bda793 with a flow build of 7 threads beside it, 22 min 19 s on 96b7754). Timing-driven
-  global placement of the 45,000-cell netlist takes 18 to 19 of them, and a faster
-  placement would no longer be the one that the flow builds.
+- CI takes 20.5 to 23.5 minutes against its 20-minute aim (clean clones of 1bda793,
+  84f3e39 and 8495154, each with all checks passing). Timing-driven global placement of the
+  45,000-cell netlist takes 18 to 21 of them, and a faster placement would no longer be the
+  one that the flow builds.
 - The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
   the 5% derate, so the output link is timed from the netlist and SPEF at the hand-off.
 - Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw) stay
