@@ -99,6 +99,14 @@ ci:
 signoff: gds views
 	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
+# POWER=table of the instances' power, by default the one that sign-off writes
+POWER ?= build/signoff/cryolite_sbe/power/instances.tsv
+.PHONY: clock_report
+clock_report:
+	@mkdir -p $(BUILD)/reports
+	ODB=$(BUILD)/6_final.odb SPEF_SLOW=$(BUILD)/6_final_slow.spef POWER=$(POWER) BUDGET=signoff/clock_budget.tcl \
+		OUT=$(BUILD)/reports/clock_report.rpt openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
 # HAND-OFF VIEWS
 .PHONY: views pad_list
 views: gds

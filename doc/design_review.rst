@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each row below is a fault they showed with a concrete case, and the plan was fixed
 for each. Rows S1 to S4 come from a second reading of the plan against the requirements.
+Rows C1 to C5 come from a reading of the release 1.1 clock-tree plan against the released
+sources and a clean rebuild of release 1.0.
 The last column names the bench run (``+test=...``) or flow step that covers the row.
 
 .. list-table::
@@ -118,3 +120,43 @@ The last column names the bench run (``+test=...``) or flow step that covers the
      - ``rst_n`` is released in the ``spi_sclk`` domain through a two-stage synchronizer,
        and an access whose last bit comes earlier is ignored.
      - ``test=chip_reset``: an SPI access across the reset release, then a normal access.
+   * - C1
+     - A trunk to each region clocks only the ungated registers. 2,254 of the 3,764
+       ``clk`` registers that run in the virus window sit behind the one pipeline gate,
+       whose tree drew 18.6 mW, so rebuilding the ungated tree alone leaves about 27 mW.
+     - high
+     - The pipeline gate is cloned for eight clusters of its registers, and the ``clk``
+       tree reaches each clone as a sink.
+     - Clock power by root in the tree-stage estimates (runs T1 to T3) and in the record
+       run S6 (pipeline row of the clock report).
+   * - C2
+     - In capture the ``rx_clk`` and ``spi_sclk`` registers take ``clk`` through their
+       muxes, so a shorter ``clk`` tree moves the ``clk`` mean away from them and can
+       break the 0.5 ns port-register skew.
+     - high
+     - Each mux's test input is tapped where the muxed domain's port registers meet the
+       ``clk`` mean, checked in the tree stage's tap report, and the test-mode hold
+       delays on the paths between the domains are counted per mode.
+     - Tap report of runs T1 to T3 (test rows) and the sign-off's port skew in capture
+       in run S6.
+   * - C3
+     - The tree-stage and global-route sessions load only the slow and fast views, which
+       read clock power about 20% below the sign-off's typical corner.
+     - medium
+     - Tree-stage estimates load the typical views (``scripts/power_estimate.tcl``).
+     - The estimates in ``runs/t1_clock_tree.rst``.
+   * - C4
+     - The first statement of release 1.0's figures counted every buffer 16 as tree
+       power and missed the 498 repair repeaters and the 647 dummy loads.
+     - medium
+     - Clock power is summed by root from the sign-off's instance table over every cell
+       of the network (``scripts/clock_report.tcl``).
+     - Release 1.0's clock report (38.585 mW by root, equal to the sign-off's figure)
+       and the by-root table of run S6.
+   * - C5
+     - The wire-length repair after the tree cut RC-spaced repeaters back to under
+       200 um.
+     - medium
+     - That repair is dropped. Only a clock pin far from a driver that cannot be sized up
+       gets a leaf buffer of its own.
+     - Repeater counts and spacing per root in the record run S6.

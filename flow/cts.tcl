@@ -18,7 +18,9 @@ foreach size {1024x64 64x64 1024x32} {
 read_db $build/4_3_scan.odb
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock nets above the leaves are routed on Metal4 and Metal5 (global route stage)
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
@@ -51,22 +53,159 @@ foreach {unit name} [sram_units] {
     }
 }
 
+# PIPELINE GATE CLONES
+# One gate clocked about 2,250 pipeline registers in every region, so its tree crossed the
+# core a second time beside the ungated one. The gate is cloned once for each cluster of
+# its registers, and the ungated tree reaches every clone as it reaches any other sink.
+# The clones share the gate's enable and test enable.
+set dbu [$block getDbUnitsPerMicron]
+set pipe_clone_count 8
+set pipe_gate [$block findInst u_core.u_pipe_clock_gate.u_cell]
+set pipe_net [[$pipe_gate findITerm GCLK] getNet]
+set pipe_sinks {}
+foreach iterm [$pipe_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend pipe_sinks [list $x $y $iterm]
+    }
+}
+
+proc split_sinks {sinks count} {
+    if {$count == 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set ordered [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] [expr {$count / 2}]] \
+        [split_sinks [lrange $ordered $half end] [expr {$count / 2}]]]
+}
+proc centroid_of {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# Halving at the median gives clusters of equal size, and a few rounds of nearest-centre
+# assignment then make them compact across the band edges.
+set clusters [split_sinks $pipe_sinks $pipe_clone_count]
+for {set round 0} {$round < 6} {incr round} {
+    set centres [lmap cluster $clusters {centroid_of $cluster}]
+    set next [lrepeat [llength $centres] {}]
+    foreach sink $pipe_sinks {
+        set best 0
+        set best_distance 1e18
+        foreach centre $centres index [lsearch -all $centres *] {
+            set distance [expr {abs([lindex $sink 0] - [lindex $centre 0]) + abs([lindex $sink 1] - [lindex $centre 1])}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+        }
+        lset next $best [concat [lindex $next $best] [list $sink]]
+    }
+    set clusters [lmap cluster $next {expr {[llength $cluster] > 0 ? $cluster : [continue]}}]
+}
+
+set pipe_master [$pipe_gate getMaster]
+set clone_report {}
+foreach cluster $clusters index [lsearch -all $clusters *] {
+    lassign [centroid_of $cluster] x y
+    # The gate goes on the register nearest the centre, which always stands on a free row
+    set nearest [lindex [lsort -integer -index 3 [lmap sink $cluster {
+        list {*}$sink [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+    }]] 0]
+    if {$index == 0} {
+        set gate $pipe_gate
+        set net $pipe_net
+    } else {
+        set gate [odb::dbInst_create $block $pipe_master pipe_clock_gate_$index]
+        foreach pin {CLK GATE SCE} {
+            [$gate findITerm $pin] connect [[$pipe_gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block pipe_clk_$index]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach sink $cluster {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    $gate setLocation [lindex $nearest 0] [lindex $nearest 1]
+    $gate setPlacementStatus PLACED
+    lappend clone_report [format "%-32s %-14s %5d registers at %8.1f %8.1f um" [$gate getName] [$net getName] \
+        [llength $cluster] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+detailed_placement
+
+# The enable and test enable now reach eight gates across the core
+estimate_parasitics -placement
+repair_design
+set report [open $build/reports/cts_pipe_clones.rpt w]
+puts $report [join $clone_report \n]
+close $report
+
 # CLOCK TREE
-# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most
-# eight sinks and the trunk is buffered every 100 um.
+# Leaves are buffer 4 cells for at most eight sinks within 60 um, the levels above are
+# buffer 8 cells spaced by the clock wire's RC, and the root is a buffer 16. Dummy loads
+# are left out, because the branches they balance are then tapped by arrival below. The
+# tree is kept out of the SRAMs and their halos.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -tree_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -distance_between_buffers 300 \
+    -obstruction_aware \
+    -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets
 
-# Legalization pushed some leaf buffers out of the SRAM halos, away from their sinks, and
-# those sinks saw up to 0.7 ns of clock slew at the typical corner against 150 ps
-repair_clock_nets -max_wire_length 200
+# LEAF BUFFERS
+# Legalization can push a leaf buffer out of an SRAM halo and away from its registers.
+# Such a buffer is moved onto its registers, where rows are free, and legalized again.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y]
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    lassign [centroid_of $sinks] x y
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > 50 * $dbu} {
+        set nearest [lindex [lsort -integer -index 2 [lmap sink $sinks {
+            list {*}$sink [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+        }]] 0]
+        $inst setLocation [lindex $nearest 0] [lindex $nearest 1]
+        incr leaf_moves
+    }
+}
+detailed_placement
+puts "leaf buffers moved onto their registers: $leaf_moves"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -90,10 +229,14 @@ estimate_parasitics -placement
 # thousand input pins at their crowded edge. The same lead gives the 7.3 ns read path
 # into the DOUT registers that much more room. The inputs have several nanoseconds of
 # setup slack, so the lead costs nothing there. Each SRAM gets its own buffer, fed from
-# the tree buffer whose arrival and distance best fit the wanted clock arrival.
+# the tree buffer whose arrival and distance best fit the wanted clock arrival. The tree
+# reaches the north SRAM row late, so a tap may reach a millimetre back towards the root
+# for its lead. A buffer 16 beside the tree buffer drives that wire, which is routed
+# with the trunks, and a buffer 8 beside the SRAM drives its two clock pins.
 set sram_lead 1.0
-set tap_buffer sg13g2_buf_4
-set tap_delay 0.12
+set feed_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set tap_delay 0.2
 
 proc arrival {pin} {
     set found [sta::find_pin $pin]
@@ -164,8 +307,7 @@ foreach inst [$block getInsts] {
     lappend taps $inst
 }
 
-set dbu [$block getDbUnitsPerMicron]
-proc pick_tap {pool x y target loads {current ""}} {
+proc pick_tap {pool x y target loads {current ""} {distance_weight 0.0002} {wire_delay 0.00015}} {
     set best ""
     set best_cost 1e9
     foreach inst $pool {
@@ -181,7 +323,7 @@ proc pick_tap {pool x y target loads {current ""}} {
         lassign [$inst getLocation] tap_x tap_y
         # A millimetre of wire is taken as 0.15 ns at the slow corner
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-        set cost [expr {abs($late + 0.00015 * $distance - $target) + 0.0002 * $distance}]
+        set cost [expr {abs($late + $wire_delay * $distance - $target) + $distance_weight * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $inst
@@ -193,33 +335,82 @@ proc pick_tap {pool x y target loads {current ""}} {
     return $best
 }
 
+proc place_beside {inst tap} {
+    lassign [$tap getLocation] x y
+    $inst setLocation [expr {$x + 8 * $::dbu}] $y
+    $inst setPlacementStatus PLACED
+}
 set tap_report {}
 foreach {unit name} [sram_units] {
     set macro [$block findInst $name]
     lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
     set registers [input_register_arrival $name]
-    set best [pick_tap $taps $pin_x $pin_y [expr {$registers - $sram_lead - $tap_delay}] 1]
+    set best [pick_tap $taps $pin_x $pin_y [expr {$registers - $sram_lead - $tap_delay}] 1 "" 0.00005]
+
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $feed_buffer] sram_clock_feed_$unit]
+    set feed_net [odb::dbNet_create $block ${name}_clk_feed]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [[$best findITerm X] getNet]
+    [$feed findITerm X] connect $feed_net
+    place_beside $feed $best
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] sram_clock_$unit]
     set tap_net [odb::dbNet_create $block ${name}_clk]
     $tap_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm X] getNet]
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm X] connect $tap_net
     [$macro findITerm A_CLK] connect $tap_net
     [$macro findITerm A_BIST_CLK] connect $tap_net
     $buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
     $buffer setPlacementStatus PLACED
-    lappend tap_report $unit $name [$best getName] $registers
+    lappend tap_report $unit $name $best $registers $pin_x $pin_y
 }
 detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# The first taps measure the delay from a tap to its SRAM, fitted as a constant and a
+# part that grows with distance, and each SRAM then picks its tap again with that model.
+set sums {0.0 0.0 0.0 0.0}
+foreach {unit name tap registers pin_x pin_y} $tap_report {
+    lassign [$tap getLocation] tap_x tap_y
+    set distance [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($dbu)}]
+    set delay [expr {[arrival $name/A_CLK] - [arrival [$tap getName]/X]}]
+    lassign $sums sum_x sum_y sum_xx sum_xy
+    set sums [list [expr {$sum_x + $distance}] [expr {$sum_y + $delay}] \
+        [expr {$sum_xx + $distance * $distance}] [expr {$sum_xy + $distance * $delay}]]
+}
+lassign $sums sum_x sum_y sum_xx sum_xy
+set count [expr {[llength $tap_report] / 6}]
+set slope [expr {($count * $sum_xy - $sum_x * $sum_y) / ($count * $sum_xx - $sum_x * $sum_x)}]
+set slope [expr {max($slope, 0.0)}]
+set offset [expr {($sum_y - $slope * $sum_x) / $count}]
+set moves {}
+foreach {unit name tap registers pin_x pin_y} $tap_report {
+    set best [pick_tap $taps $pin_x $pin_y [expr {$registers - $sram_lead - $offset}] 1 $tap 0.00005 $slope]
+    if {$best ne $tap} {
+        incr reserved($best)
+    }
+    lappend moves $unit $name $best $registers
+}
+array unset reserved
+foreach {unit name best registers} $moves {
+    set feed [$block findInst sram_clock_feed_$unit]
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect [[$best findITerm X] getNet]
+    place_beside $feed $best
+}
+set tap_report $moves
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 set report [open $build/reports/cts_clock_taps.rpt w]
-puts $report [format "%-6s %-22s %10s %10s %8s" sram tap registers_ns sram_ns lead_ns]
+puts $report [format "tap to SRAM delay %.3f ns + %.3f ns/mm" $offset [expr {1000 * $slope}]]
+puts $report [format "%-6s %-30s %10s %10s %8s" sram tap registers_ns sram_ns lead_ns]
 foreach {unit name tap registers} $tap_report {
     set sram [arrival $name/A_CLK]
-    puts $report [format "%-6s %-22s %10.3f %10.3f %8.3f" $unit $tap $registers $sram [expr {$registers - $sram}]]
+    puts $report [format "%-6s %-30s %10.3f %10.3f %8.3f" $unit [$tap getName] $registers $sram [expr {$registers - $sram}]]
 }
 close $report
 
@@ -484,6 +675,77 @@ set report [open $build/reports/cts_clock_taps.rpt a]
 puts $report [join $branch_report \n]
 close $report
 
+# UNLOADED TREE BUFFERS
+# Moving gates and branches to their taps can leave a tree buffer with nothing to drive
+set removed {}
+foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $input eq "NULL"
+        || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+estimate_parasitics -placement
+set report [open $build/reports/cts_clock_taps.rpt a]
+puts $report "unloaded tree buffers removed: [llength $removed] $removed"
+close $report
+
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 150 ps at the typical corner. A pin slower than 0.16 ns
+# at the slow corner gets a larger driver, at most twice, or a leaf buffer of its own.
+set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set slew_report {}
+for {set round 0} {$round < 2} {incr round} {
+    set resized {}
+    set clock_pins [get_pins -hierarchical */CLK]
+    lappend clock_pins {*}[get_pins -hierarchical */A_CLK] {*}[get_pins -hierarchical */GATE_N]
+    foreach pin $clock_pins {
+        if {[get_property $pin slew_max_rise] < 0.16} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [$driver instance]
+            set cell [get_property $inst ref_name]
+            if {[lsearch -exact $resized [get_full_name $inst]] >= 0} {
+                continue
+            }
+            if {[dict exists $next_size $cell]} {
+                replace_cell $inst [dict get $next_size $cell]
+                lappend resized [get_full_name $inst]
+                lappend slew_report "[get_full_name $inst] $cell -> [dict get $next_size $cell] for [get_full_name $pin]"
+                continue
+            }
+            # A sink far from a driver that cannot grow gets a leaf buffer of its own
+            set sink [sta::sta_to_db_pin $pin]
+            set source [$block findInst [get_full_name $inst]]
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            lassign [$source getLocation] source_x source_y
+            if {abs($sink_x - $source_x) + abs($sink_y - $source_y) > 100 * $dbu} {
+                set leaf [clock_buffer clock_leaf_[llength $slew_report] sg13g2_buf_8 \
+                    [list $sink_x $sink_y] [$sink getNet]]
+                $sink disconnect
+                $sink connect [[$leaf findITerm X] getNet]
+                lappend slew_report "[$leaf getName] added for [get_full_name $pin]"
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+set report [open $build/reports/cts_clock_taps.rpt a]
+puts $report "clock drivers sized up for clock pin slew: [llength $slew_report]"
+puts $report [join $slew_report \n]
+close $report
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the clock arrival at the registers once the tree exists
 set ::clock_tree_built 1
@@ -573,6 +835,7 @@ foreach mode {capture shift} {
         "set ::clock_tree_built 1" \
         "read_sdc $sdc_dir/$mode.sdc" \
         "source $platform/setRC.tcl" \
+        "set_wire_rc -clock -layers {Metal4 Metal5}" \
         "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
         "estimate_parasitics -placement" \
         "set_false_path -hold -to \[all_outputs\]" \
@@ -607,6 +870,7 @@ foreach {mode views action} [list \
         "set ::clock_tree_built 1" \
         "read_sdc $sdc_dir/$mode.sdc" \
         "source $platform/setRC.tcl" \
+        "set_wire_rc -clock -layers {Metal4 Metal5}" \
         "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
         "estimate_parasitics -placement" \
         "set ports \[get_ports {tx_valid tx_data\[*\] irq spi_miso}\]" \

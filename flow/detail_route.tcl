@@ -16,7 +16,7 @@ global_connect
 
 # DETAILED ROUTE
 set drc_file $build/reports/drt_drc.rpt
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route \
     -output_drc $drc_file \
     -drc_report_iter_step 10 \

@@ -208,7 +208,7 @@ foreach {step mode views exclusions} [list \
     }
     lappend lines \
         "set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}" \
-        "set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5" \
+        "set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5" \
         "set_global_routing_layer_adjustment Metal2 0.65" \
         "set_global_routing_layer_adjustment Metal3 0.5" \
         "set_global_routing_layer_adjustment Metal4 0.15" \
@@ -266,7 +266,7 @@ read_spef -corner slow $work/route_slow.spef
 read_spef -corner fast $work/route_fast.spef
 set eco_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_dont_use $eco_dont_use
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

@@ -72,8 +72,10 @@ global_connect
 
 # ROUTING RESOURCES
 # Metal2 and Metal3 carry the cell pin escapes, so they are reserved the most, which
-# halved detailed routing time at this size against a flat adjustment.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# halved detailed routing time at this size against a flat adjustment. The clock layer
+# range holds only for the clock nets above the leaves, so the trunks run on Metal4 and
+# Metal5 while each leaf net reaches its registers on any layer.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

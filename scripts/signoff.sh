@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Whole sign-off: the signoff command on the built layout, then the project's own checks of
-# what it does not measure (scan shift, four-state reset, floorplan targets, drop per rail).
+# what it does not measure (scan shift, four-state reset, floorplan targets, drop per rail,
+# clock power by root).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,6 +30,7 @@ check scan_shift make scan_sim BUILD="$build" NETLIST="$build/6_final.v"
 check xprop env BUILD=build/xprop bash scripts/xprop_sim.sh
 check floorplan make check_floorplan BUILD="$build"
 check ir_per_rail python3 scripts/ir_report.py "$out/ir"
+check clock_budget make clock_report BUILD="$build" POWER="$out/power/instances.tsv"
 
 echo "signoff scripts: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

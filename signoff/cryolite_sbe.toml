@@ -94,6 +94,16 @@ workload = "test=workload,case=virus"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
+# CLOCK POWER
+# Release 1.1 targets at the virus load, split by clock root in signoff/clock_budget.tcl
+[[goal]]
+figure = "clock_power_mw"
+max = 26.0
+
+[[goal]]
+figure = "power_mw"
+max = 139.0
+
 # PADS
 [[timing.macro_pin]]
 name = ["u_pad_irq.g_16ma.u_cell/pad", "u_pad_spi_miso.g_16ma.u_cell/pad"]

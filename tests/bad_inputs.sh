@@ -3,22 +3,24 @@
 # with its own failure message. A script that passes the bad input, or stops without that
 # message (a crash), is a miss.
 #
-#   BUILD=build/flow IR=build/signoff/cryolite_sbe/ir bash tests/bad_inputs.sh
+#   BUILD=build/flow IR=build/signoff/cryolite_sbe/ir POWER=build/signoff/cryolite_sbe/power/instances.tsv \
+#       bash tests/bad_inputs.sh
 #
-# It needs a finished flow (6_final.odb, 6_final.v, the chain report) and the ir folder of
-# a sign-off run. The floorplan check's bad input is the database of run S1, which no
-# rebuild makes again; its failure is in runs/c1_closure.rst.
+# It needs a finished flow (6_final.odb, 6_final.v, the chain report, the slow SPEF) and
+# the ir folder and power table of a sign-off run. The floorplan check's bad input is the
+# database of run S1, which no rebuild makes again; its failure is in runs/c1_closure.rst.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/flow}
 ir=${IR:-build/signoff/cryolite_sbe/ir}
+power=${POWER:-build/signoff/cryolite_sbe/power/instances.tsv}
 work=build/bad_inputs
 caught=0
 missed=0
 
 for file in "$build/6_final.odb" "$build/6_final.v" "$build/reports/scan_chains.rpt" \
-            "$ir/VDD.voltage.csv" "$ir/VSS.voltage.csv"; do
+            "$ir/VDD.voltage.csv" "$ir/VSS.voltage.csv" "$build/6_final_slow.spef" "$power"; do
     [ -s "$file" ] || { echo "bad inputs: $file is missing"; exit 1; }
 done
 rm -rf "$work"
@@ -80,6 +82,18 @@ open(sys.argv[2], "w").write(cut)
 EOF
 expect_fail scan_shift "SCAN SHIFT FAIL" env BUILD="$build" python3 scripts/scan_shift_sim.py \
     --netlist "$work/6_final_cut.v" --work "$work/scan_sim"
+
+# CLOCK BUDGET
+# The release's budget with the pipeline root cut to a tenth of a milliwatt.
+sed 's/^    pipeline [0-9.]*$/    pipeline 0.1/' signoff/clock_budget.tcl > "$work/clock_budget.tcl"
+if cmp -s signoff/clock_budget.tcl "$work/clock_budget.tcl"; then
+    echo "bad inputs: the pipeline row of the clock budget was not found"
+    exit 1
+fi
+expect_fail clock_budget "clock budget failed: pipeline power OVER" \
+    env ODB="$build/6_final.odb" SPEF_SLOW="$build/6_final_slow.spef" POWER="$power" \
+    BUDGET="$work/clock_budget.tcl" OUT="$work/clock_report.rpt" \
+    openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # FOUR-STATE RESET
 # $1 case name, $2 the reset assignment in rtl/regs.sv, $3 its replacement
