@@ -117,3 +117,63 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router and kit deck)
      - 773,479
      - ``s5_release.rst``
+   * - T1
+     - S5's scan-stage database, first draft of the tree script
+     - global route
+     - +0.314
+     - 0.000
+     - -0.074
+     - 0
+     - not routed
+     - 700,237
+     - ``t1_clock_tree.rst``
+   * - T2
+     - T1 with buffer 16 SRAM taps
+     - clock tree (tap report only)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - not measured
+     - ``t1_clock_tree.rst``
+   * - T3
+     - T1 with refitted SRAM taps, trunks on Metal4 and Metal5
+     - global route
+     - +0.313
+     - 0.000
+     - +0.046
+     - 0
+     - not routed
+     - 700,524
+     - ``t1_clock_tree.rst``
+   * - T4
+     - T3 with trunk RC and clock-pin slew sizing
+     - global route
+     - +0.307
+     - 0.000
+     - -0.194
+     - 0
+     - not routed
+     - 697,621
+     - ``t1_clock_tree.rst``
+   * - T5
+     - T4 with two-stage SRAM taps and leaf buffers for far sinks
+     - global route
+     - +0.311
+     - 0.000
+     - +0.050
+     - 0
+     - not routed
+     - 696,044
+     - ``t1_clock_tree.rst``
+   * - T6
+     - flow of e4aeefb
+     - clock tree
+     - +0.560
+     - 0.000
+     - +0.047
+     - not run
+     - not routed
+     - not measured
+     - ``t1_clock_tree.rst``

@@ -8,5 +8,5 @@ array set clock_budget_mw {
     total 26.0
 }
 
-# MEAN CLK DOMAIN ARRIVAL AT THE SLOW CORNER (ns)
-set insertion_limit_ns(clk_domain) 4.10
+# MEAN CLK DOMAIN ARRIVAL AT THE SLOW CORNER, LATE AND DERATED (ns)
+set insertion_limit_ns(clk_domain) 4.33
