@@ -699,16 +699,53 @@ set report [open $build/reports/cts_clock_taps.rpt a]
 puts $report "unloaded tree buffers removed: [llength $removed] $removed"
 close $report
 
+# FAR CLOCK PINS
+# A clock pin more than 250 um from its driver gets a leaf buffer beside it. Placement
+# parasitics read these long nets well under their routed slew (run S6 found a gate's
+# clock pin at 0.24 ns at the typical corner), while the buffer's own input may be slow.
+# The port branches keep their own structure.
+proc clock_pins {} {
+    set pins [get_pins -hierarchical */CLK]
+    lappend pins {*}[get_pins -hierarchical */A_CLK] {*}[get_pins -hierarchical */GATE_N]
+    return $pins
+}
+set port_cells {}
+foreach branch $branches {
+    foreach inst [lindex $branch 1] {
+        dict set port_cells [$inst getName] 1
+    }
+    foreach iterm [lindex $branch 2] {
+        dict set port_cells [[$iterm getInst] getName] 1
+    }
+}
+set slew_report {}
+foreach pin [clock_pins] {
+    set sink [sta::sta_to_db_pin $pin]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [dict exists $port_cells [[$sink getInst] getName]]} {
+        continue
+    }
+    set source [$block findInst [get_full_name [[lindex $driver 0] instance]]]
+    lassign [$sink getAvgXY] found sink_x sink_y
+    lassign [$source getLocation] source_x source_y
+    if {abs($sink_x - $source_x) + abs($sink_y - $source_y) > 250 * $dbu} {
+        set leaf [clock_buffer clock_leaf_[llength $slew_report] sg13g2_buf_4 \
+            [list $sink_x $sink_y] [$sink getNet]]
+        $sink disconnect
+        $sink connect [[$leaf findITerm X] getNet]
+        lappend slew_report "[$leaf getName] added for [get_full_name $pin], [expr {(abs($sink_x - $source_x) + abs($sink_y - $source_y)) / $dbu}] um from [$source getName]"
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK PIN SLEW
 # Sign-off holds every clock pin to 150 ps at the typical corner. A pin slower than 0.16 ns
 # at the slow corner gets a larger driver, at most twice, or a leaf buffer of its own.
 set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set slew_report {}
 for {set round 0} {$round < 2} {incr round} {
     set resized {}
-    set clock_pins [get_pins -hierarchical */CLK]
-    lappend clock_pins {*}[get_pins -hierarchical */A_CLK] {*}[get_pins -hierarchical */GATE_N]
-    foreach pin $clock_pins {
+    foreach pin [clock_pins] {
         if {[get_property $pin slew_max_rise] < 0.16} {
             continue
         }
@@ -741,7 +778,7 @@ for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
 }
 set report [open $build/reports/cts_clock_taps.rpt a]
-puts $report "clock drivers sized up for clock pin slew: [llength $slew_report]"
+puts $report "clock leaves added and drivers sized up for clock pin slew: [llength $slew_report]"
 puts $report [join $slew_report \n]
 close $report
 detailed_placement
