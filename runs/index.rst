@@ -177,3 +177,23 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - not routed
      - not measured
      - ``t1_clock_tree.rst``
+   * - S6
+     - S5's stages to scan, clean clone of e4aeefb
+     - ECO (stopped: routed clock pins over 150 ps at the typical corner)
+     - +0.322 (global route)
+     - 0.000
+     - +0.051 (global route)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``t1_clock_tree.rst``
+   * - T7
+     - flow of 2422fab
+     - clock tree
+     - +0.612
+     - 0.000
+     - +0.047
+     - not run
+     - not routed
+     - not measured
+     - ``t1_clock_tree.rst``

@@ -1,8 +1,8 @@
-T1 to T6: clock trees of release 1.1
+T1 to T7: clock trees of release 1.1
 =====================================
 
 Release 1.0 (run S5) drew 38.6 mW of its 150.7 mW in the clock network at the virus load.
-We read why from the tree stage of S5, then rebuilt the trees at that stage six times on
+We read why from the tree stage of S5, then rebuilt the trees at that stage seven times on
 S5's scan-stitched placement (``4_3_scan.odb``, unchanged), each run judged at the tree
 stage and at global route before any detailed route. Every run used 7 threads.
 
@@ -114,7 +114,14 @@ global route's repair, slow and fast corner.
      - 0.89 to 1.06
      - not estimated
      - +0.560 / +0.047
-     - not run
+     - +0.322 / +0.051 (run S6)
+   * - T7
+     - a clock pin more than 250 um from its driver gets a leaf buffer beside it, port
+       branches aside
+     - 0.89 to 1.06
+     - not estimated
+     - +0.612 / +0.047
+     - see run S7
 
 T1 already took the clock network from 37.3 to 13.2 mW. The pipeline's eight clone trees
 are 4 levels deep against 17, and the ``clk`` mean arrival at the slow corner fell from
@@ -137,12 +144,27 @@ are 4 levels deep against 17, and the ``clk`` mean arrival at the slow corner fe
   tree stage's hold repair added 198 buffers against 390 in S5.
 
 Global route found no overflow in any run. T6 differs from T5 only in the two clean-ups
-and is the tree of run S6. The clock report of T5 on its estimate (the output of
-``scripts/clock_report.tcl`` without its budget part) is ``t1_clock_tree_t5.txt``.
+and is the tree of run S6, a clean clone of commit e4aeefb. S6 routed with no violation
+(19 minutes), and a typical-corner check of its routed database with the extracted SPEF
+of its ECO stage found four clock pins over 150 ps::
+
+    0.240 pipe_clock_gate_5/CLK
+    0.172 u_core.g_collar[2].u_collar.fail_reg/CLK
+    0.171 u_core.g_collar[0].u_collar.fail_reg/CLK
+    0.154 pipe_clock_gate_1/CLK
+
+Each hangs on a buffer 16 600 to 840 um away, on up to 1.8 mm of Metal4 and Metal5, which
+the placement estimate had read under 0.15 ns. We stopped S6 in its ECO stage and gave
+every clock pin more than 250 um from its driver a leaf buffer beside it (T7, 19 leaves:
+the pipeline gate and its clones, BIST collar registers, ``spi_miso_reg`` and one lockup
+latch). The port branches keep their structure. T7 is the tree of run S7. The clock report
+of T5 on its estimate (the output of ``scripts/clock_report.tcl`` without its budget part)
+is ``t1_clock_tree_t5.txt``.
 
 What was not checked here
 -------------------------
 
 The tree-stage estimates use placement parasitics and the activity of S5's layout, so the
 sign-off figures of S6 decide the targets. Of T2 only the tap report was read before its
-folder was removed. T6 was not routed on its own, since S6 routes the same tree.
+folder was removed. T6 and T7 were not routed on their own, since S6 and S7 route the
+same trees.

@@ -564,6 +564,50 @@ if {$routed} {
 }
 puts $report ""
 
+# TRUNK NETS
+# Nets of the tree that reach no register, latch or SRAM, so their length is the spacing
+# between repeaters
+proc is_trunk {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set master [[$iterm getInst] getMaster]
+        if {$pin in {A_CLK A_BIST_CLK GATE_N} || ($pin eq "CLK" && [$master findMTerm GCLK] eq "NULL")} {
+            return 0
+        }
+    }
+    return 1
+}
+proc net_length {net} {
+    if {[$net getWire] eq "NULL"} {
+        return [half_perimeter $net]
+    }
+    set sum 0
+    dict for {layer length} [routed_lengths $net] {
+        incr sum $length
+    }
+    return $sum
+}
+puts $report "TRUNK NETS ([expr {$routed ? "routed" : "half-perimeter"}] length of the nets that reach no sink, um)"
+puts $report [format "%-12s %5s %9s %9s" root nets mean max]
+foreach root $roots {
+    set trunk_lengths {}
+    foreach net $nets($root) {
+        if {[is_trunk $net]} {
+            lappend trunk_lengths [expr {double([net_length $net]) / $dbu}]
+        }
+    }
+    if {[llength $trunk_lengths] == 0} {
+        puts $report [format "%-12s %5d %9s %9s" $root 0 - -]
+    } else {
+        puts $report [format "%-12s %5d %9.1f %9.1f" $root [llength $trunk_lengths] \
+            [expr {[tcl::mathop::+ {*}$trunk_lengths] / [llength $trunk_lengths]}] [tcl::mathfunc::max {*}$trunk_lengths]]
+    }
+}
+puts $report ""
+
 # BUDGET
 if {[info exists ::env(BUDGET)] && $::env(BUDGET) ne ""} {
     source $::env(BUDGET)
