@@ -11,7 +11,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 
-.PHONY: all synth floorplan pdn place scan cts global_route detail_route eco finish gds check_floorplan clean_flow
+.PHONY: all synth floorplan pdn place scan cts global_route detail_route eco clock_eco finish gds check_floorplan clean_flow
 all: gds check_floorplan
 
 # STAGE RUNNER
@@ -65,8 +65,11 @@ detail_route: global_route
 eco: detail_route
 	$(call stage,eco,flow/eco.tcl flow/port_hold.tcl $(BUILD)/5_3_route.odb $(wildcard constraints/*.sdc),$(BUILD)/5_4_eco.odb,$(OPENROAD) flow/eco.tcl)
 
-finish: eco
-	$(call stage,finish,flow/finish.tcl $(BUILD)/5_4_eco.odb $(FUNC_SDC),$(BUILD)/6_final.odb,$(OPENROAD) flow/finish.tcl)
+clock_eco: eco
+	$(call stage,clock_eco,flow/clock_eco.tcl $(BUILD)/5_4_eco.odb,$(BUILD)/5_5_clock_eco.odb,$(OPENROAD) flow/clock_eco.tcl)
+
+finish: clock_eco
+	$(call stage,finish,flow/finish.tcl $(BUILD)/5_5_clock_eco.odb $(FUNC_SDC),$(BUILD)/6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call stage,gds,flow/gds.py $(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds)

@@ -4,7 +4,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count $::env(THREADS)
 file mkdir $build/reports $build/timing
 
-read_db $build/5_4_eco.odb
+read_db $build/5_5_clock_eco.odb
 set block [ord::get_db_block]
 
 # FINAL DATABASE
