@@ -9,17 +9,17 @@ cryolite_sbe,bench_window_coefficient_bits_toggled,120
 cryolite_sbe,bench_window_frame_rate_khz,45.005
 cryolite_sbe,bench_window_rx_valid_percent,92.7
 cryolite_sbe,bench_window_tx_valid_percent,92.2
-cryolite_sbe,cell_area_um2,773479
+cryolite_sbe,cell_area_um2,700286
 cryolite_sbe,core_area_um2,4.105e+06
 cryolite_sbe,die_area_um2,7.57262e+06
 cryolite_sbe,excepted_endpoints,1036
 cryolite_sbe,exceptions,28
-cryolite_sbe,hold_slack_ns,0.025907
+cryolite_sbe,hold_slack_ns,0.060889
 cryolite_sbe,max_delays_ns,10
 cryolite_sbe,multicycles,3
 cryolite_sbe,period_ns,10
-cryolite_sbe,power_mw,150.681
-cryolite_sbe,setup_slack_ns,0.281288
+cryolite_sbe,power_mw,125.324
+cryolite_sbe,setup_slack_ns,0.30016
 cryolite_sbe,synth_cells,44811
-cryolite_sbe,timed_endpoints,37573
-cryolite_sbe,wire_length_um,3.65555e+06
+cryolite_sbe,timed_endpoints,37594
+cryolite_sbe,wire_length_um,3.56367e+06
