@@ -127,8 +127,8 @@ The last column names the bench run (``+test=...``) or flow step that covers the
      - high
      - The pipeline gate is cloned for eight clusters of its registers, and the ``clk``
        tree reaches each clone as a sink.
-     - Clock power by root in the tree-stage estimates (runs T1 to T3) and in the record
-       run S6 (pipeline row of the clock report).
+     - Clock power by root in the tree-stage estimates (runs T1 and T5) and in runs S7
+       and S8 (pipeline row of the clock report).
    * - C2
      - In capture the ``rx_clk`` and ``spi_sclk`` registers take ``clk`` through their
        muxes, so a shorter ``clk`` tree moves the ``clk`` mean away from them and can
@@ -137,8 +137,8 @@ The last column names the bench run (``+test=...``) or flow step that covers the
      - Each mux's test input is tapped where the muxed domain's port registers meet the
        ``clk`` mean, checked in the tree stage's tap report, and the test-mode hold
        delays on the paths between the domains are counted per mode.
-     - Tap report of runs T1 to T3 (test rows) and the sign-off's port skew in capture
-       in run S6.
+     - Tap report of runs T1 to T7 (test rows) and the sign-off's port skew in capture
+       in runs S7 and S8.
    * - C3
      - The tree-stage and global-route sessions load only the slow and fast views, which
        read clock power about 20% below the sign-off's typical corner.
@@ -152,11 +152,11 @@ The last column names the bench run (``+test=...``) or flow step that covers the
      - Clock power is summed by root from the sign-off's instance table over every cell
        of the network (``scripts/clock_report.tcl``).
      - Release 1.0's clock report (38.585 mW by root, equal to the sign-off's figure)
-       and the by-root table of run S6.
+       and the by-root table of runs S7 and S8.
    * - C5
      - The wire-length repair after the tree cut RC-spaced repeaters back to under
        200 um.
      - medium
      - That repair is dropped. Only a clock pin far from a driver that cannot be sized up
        gets a leaf buffer of its own.
-     - Repeater counts and spacing per root in the record run S6.
+     - Repeater counts and trunk lengths per root in runs S7 and S8.

@@ -11,7 +11,9 @@ the tester need besides.
 
 Figures measured on a layout come from run S4, the record run of release 1.0 at the frozen
 outline below (``runs/s4_signoff.rst``). The release run S5 rebuilt that layout from an
-empty build folder to the same figures (``runs/s5_release.rst``).
+empty build folder to the same figures (``runs/s5_release.rst``). Release 1.1 keeps that
+outline, pad ring and placement and rebuilds only the clock trees, so its power, drop and
+pad currents below come from its release run S8 (``runs/s8_release.rst``).
 
 Outline and pads
 ----------------
@@ -117,39 +119,40 @@ from 1.08 V to 1.32 V on VDD with 3.0 V to 3.6 V on IOVDD, over -40 C to 125 C. 
 drop are taken at the typical corner (1.2 V, 3.3 V, 25 C).
 
 At the power-virus load (frames at 45 kHz, both links busy, every SRAM running and every
-multiplier operand bit toggling) run S4 drew 150.7 mW. The pads took 51.9 mW of it, and
-the core rails carried the other 98.8 mW, which is 82.3 mA in each of VDD and VSS. The
-record is ``runs/s4_virus.rst``.
+multiplier operand bit toggling) run S8 of release 1.1 drew 125.3 mW, against 150.7 mW in
+release 1.0 (run S4). The pads took 52.0 mW of it, and the core rails carried the other
+73.3 mW, which is 61.1 mA in each of VDD and VSS. The records are ``runs/s8_virus.rst``
+and ``runs/s4_virus.rst``.
 
 =======  =====  ===========================  ===========  =====================================
-rail     pads   worst static drop, run S4    at 1.25 x    location in run S4
+rail     pads   worst static drop, run S8    at 1.25 x    location in run S8
 =======  =====  ===========================  ===========  =====================================
-VDD      6      7.96 mV (0.663%)             0.829%       (847.7, 1130.2) um, band L, 45.4 um
-                                                          below CAL2
-VSS      6      7.14 mV (0.595%)             0.743%       (1227.2, 1693.8) um, band U, 57.0 um
-                                                          above LB0
+VDD      6      5.75 mV (0.479%)             0.599%       (982.0, 1909.4) um, band U, 44.9 um
+                                                          below FB0
+VSS      6      5.26 mV (0.439%)             0.548%       (1448.2, 1844.6) um, band U, 109.6 um
+                                                          below FB1
 IOVDD    4      not analysed
 IOVSS    4      not analysed
 =======  =====  ===========================  ===========  =====================================
 
 The limit is 2% per rail at 1.25 times the virus power. The sign-off leaves the pads' own
 current out of the drop analysis and does not split the pad power between IOVDD and the
-core rails, so we give no IO current. The current into each core pad in run S4 was:
+core rails, so we give no IO current. The current into each core pad in run S8 was:
 
 =========  =======  =======  =========  =======  =======
 side       VDD pad  mA       side       VSS pad  mA
 =========  =======  =======  =========  =======  =======
-west       west0    10.8     west       west0    10.8
-west       west1    20.7     west       west1    23.4
-north      north0   15.9     north      north0   16.6
-east       east0    24.1     east       east0    26.7
-south      south0   4.4      south      south0   1.7
-south      south1   6.4      south      south1   3.0
+west       west0    7.9      west       west0    7.9
+west       west1    15.2     west       west1    17.2
+north      north0   12.1     north      north0   12.6
+east       east0    17.9     east       east0    19.8
+south      south0   3.2      south      south0   1.3
+south      south1   4.8      south      south1   2.2
 =========  =======  =======  =========  =======  =======
 
-The east pair, near band L and the east column, carries the most. In run S4 band L drew
-26.4 mW and the east column 13.3 mW, while the south strip drew only 6.5 mW, so the south
-pairs carry little.
+The east pair, near band L and the east column, carries the most. In run S8 band U drew
+15.6 mW, band L 15.1 mW and the east column 10.0 mW, while the south strip drew only
+5.3 mW, so the south pairs carry little.
 
 Test mode
 ---------
@@ -213,13 +216,14 @@ output pads                     the Liberty limit of the 30 mA pads is 2.6 pF an
                                 16 mA pads (``irq``, ``spi_miso``) 2.1 pF at the slow corner,
                                 below the 5 pF board load, which their delay tables still
                                 cover
-static drop                     2% per rail at 1.25 times the virus power (0.829% on VDD
-                                and 0.743% on VSS in run S4)
+static drop                     2% per rail at 1.25 times the virus power (0.599% on VDD
+                                and 0.548% on VSS in run S8)
 layers                          signals on Metal1 to Metal5, the grid on TopMetal1 and
                                 TopMetal2
 ==============================  ================================================================
 
-Runs S4 and S5 signed off with every check passed. One limit of the hand-off views remains. The
-die's Liberty model has no path from ``clk`` to ``tx_clk``, so the output link cannot be
-timed from it, and the netlist with SPEF serves there. Its setup arcs also leave out the 5%
+Runs S4 and S5 (release 1.0) and S8 (release 1.1) signed off with every check passed. One
+limit of the hand-off views remains. The die's Liberty model has no path from ``clk`` to
+``tx_clk``, so the output link cannot be timed from it, and the netlist with SPEF serves
+there. Its setup arcs also leave out the 5%
 derate, which makes ``rx_data`` about 0.6 ns optimistic against the flat timing.

@@ -197,3 +197,23 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - not routed
      - not measured
      - ``t1_clock_tree.rst``
+   * - S7
+     - S5's stages to scan, clean clone of 2422fab
+     - sign-off (``make signoff --record`` FAIL on one clock fanout; own scripts pass)
+     - +0.300
+     - 0.000
+     - +0.061
+     - 0
+     - 0 (router and kit deck)
+     - 700,286
+     - ``s8_release.rst``, ``t1_clock_tree.rst``
+   * - S8
+     - S7's stages to the ECO, clean clone of a123b1a (clock ECO)
+     - release run (``SIGNOFF PASS``; own scripts pass)
+     - +0.300
+     - 0.000
+     - +0.061
+     - 0
+     - 0 (router and kit deck)
+     - 700,331
+     - ``s8_release.rst``

@@ -165,6 +165,6 @@ What was not checked here
 -------------------------
 
 The tree-stage estimates use placement parasitics and the activity of S5's layout, so the
-sign-off figures of S6 decide the targets. Of T2 only the tap report was read before its
+sign-off figures of S7 and S8 decide the targets. Of T2 only the tap report was read before its
 folder was removed. T6 and T7 were not routed on their own, since S6 and S7 route the
 same trees.

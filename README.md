@@ -8,20 +8,105 @@ integrals per pixel leave on a 16-bit link to the module FPGA. Control, calibrat
 and memory test run over SPI. The chip is one flat level, `cryolite_sbe`, with its pad ring
 of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
-![Layout of run S5 with its SRAMs and logic bands](runs/layout_s5.png)
+![Layout of run S8 with its SRAMs and logic bands](runs/layout_s8.png)
 
 ## Status
 
-The design is **signed off**. Run S5 (`runs/s5_release.rst`) rebuilt release 1.0 from an
-empty build folder in a fresh checkout of commit 1bda793, whose design, flow and sign-off
-files equal those of 96b7754, and judged it twice: `make signoff` gave `SIGNOFF PASS` with
-30 checks passed, the record among them, and the release run `signoff run --release` gave
-`SIGNOFF PASS` with the same 30 checks. The project's own scripts passed with it (scan shift through all eight
-chains, the four-state reset check, the floorplan check and the drop per rail), and
-`signoff/pending` is empty. The record `runs/signoff.csv` was written by run S4
-(`runs/s4_signoff.rst`), whose layout S5 rebuilt to the last figure; the release run of S4
-gave no verdict, since the machine was replaced before it ended. Figures below come from
-run S5 unless a row says otherwise.
+Release 1.1 is **signed off**. It rebuilds the clock trees from a plan (the
+specification's "Clock tree" section) on release 1.0's frozen RTL and placement, which took
+the clock network from 38.6 to 13.8 mW and the chip from 150.7 to 125.3 mW at the
+virus load (`runs/t1_clock_tree.rst`, `runs/s8_release.rst`). Run S7 built it from a clean
+clone of commit 2422fab and wrote the record `runs/signoff.csv`. Its `make signoff` failed
+one check, a clock buffer driving 16 loads against a fanout limit of 8, and passed every
+other check and all of the project's own scripts. Run S8 added a clock ECO that splits that
+net without adding a tree level (commit a123b1a), and its release run
+`signoff run --release` gave `SIGNOFF PASS` with 29 checks passed, the record of S7 among
+them (not applicable: lock, frozen, rebuilt, levels and faults). The project's own scripts
+passed on S8 as well (scan shift through all eight chains, the four-state reset check, the
+floorplan check, the drop per rail and the clock budget by root), and `signoff/pending` is
+empty. Release 1.0 stays signed off by run S5 (below).
+
+### Closed
+
+- Specification, interface, integration notes, reference model and vectors, and the
+  design review table.
+- RTL of every unit with the nine SRAMs, clock gates, synchronizers and pads; RTL freeze.
+- The self-checking bench with twelve runs and a power-virus workload that toggles every
+  coefficient bit and writes the calibration SRAMs; coverage, mutants, gate-level
+  simulation and equivalence. The bench and its vectors are locked (`tb/`,
+  `tests/cases/`).
+- Constraints for func, shift and capture, with the capture outputs timed against
+  `tx_clk` as the tester strobes them.
+- The flow from synthesis to GDS at the frozen outline: port registers by their pads on
+  clock branches at their domain's mean, scan chains that start at the link input
+  registers, clock trees built from a plan (buffer 4 leaves, buffer 8 levels on Metal4 and
+  Metal5, the pipeline gate cloned per cluster of its registers), a three-round post-route
+  ECO that reads the slew and capacitance limits off extracted wires, and fill.
+- Clock power by root against its budget (`scripts/clock_report.tcl`,
+  `signoff/clock_budget.tcl`), and the tree-stage power estimate with typical views
+  (`scripts/power_estimate.tcl`), recorded in `runs/t1_clock_tree.rst`.
+- Hand-off views (`make views`), the generated pad list, the labelled layout picture and
+  the power-virus records (`runs/s4_virus.rst`, `runs/s7_virus.rst`).
+- The items that runs S1 and S2 left open (`runs/c1_closure.rst`, `runs/c2_closure.rst`).
+- Each of the project's own sign-off scripts fails on a bad input (`tests/bad_inputs.sh`,
+  6 of 6 caught on the S8 build, the clock budget among them).
+
+### Open
+
+- CI takes 20 to 23.5 minutes against its 20-minute aim (20 min 11 s and 21 min 16 s on
+  clean clones of e4aeefb and 2422fab, each beside a flow run, with all checks passing;
+  20.5 to 23.5 minutes on release 1.0's commits). Timing-driven global placement of the
+  45,000-cell netlist takes 18 to 21 of them, and a faster placement would no longer be the
+  one that the flow builds.
+- The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
+  the 5% derate, so the output link is timed from the netlist and SPEF at the hand-off.
+- Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw) stay
+  listed in `tb/README.rst`, each with the reason that no pin shows it.
+
+## Release 1.1
+
+Release 1.1 is the design and flow of commit a123b1a, signed off by the release run of S8
+(`runs/s8_release.rst`) with the record that S7 wrote (`runs/signoff.csv`, commit 3936beb).
+Its RTL, bench and constraints are release 1.0's, and its targets add the clock-power
+goals of the specification's "Clock tree" section. The commits after a123b1a change no
+file that the flow reads. To rebuild it in a fresh clone:
+
+    make gds views THREADS=7
+    make signoff THREADS=14
+    signoff run signoff/cryolite_sbe.toml --release -j 14 --out build/signoff_release
+
+The flow is deterministic at a fixed thread count, and S7 and S8 ran it at 7 threads.
+Figures in this table come from the release run of S8 unless a row says otherwise.
+
+| target | required | measured | from |
+|---|---|---|---|
+| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.300 ns | run S8 |
+| hold | met in every mode at every corner | met, WNS +0.061 ns (func, shift and capture, fast) | run S8 |
+| shift and capture | met at every corner | met | run S8 |
+| port budgets and port-register skew | budgets of the limits, skew within 0.5 ns | met in every mode (func 0.249, 0.059 and 0.220 ns for `clk`, `rx_clk` and `spi_sclk` (limit 1.2 for `spi_sclk`), 0.310 ns in shift and capture) | run S8 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock nets too | met; clock-pin slew 110.9 ps at the typical corner against 150 | run S8 |
+| clock power | at most 26 mW, split by root in the specification | 13.820 mW: `clk` 5.42, pipeline 5.77, other gates 0.03, `rx_clk` 2.53, `spi_sclk` 0.07 | run S8, `make clock_report` |
+| virus power | at most 139 mW | 125.3 mW | run S8 |
+| `clk` insertion delay, slow corner | below release 1.0's | 2.725 ns mean at the registers (4.09 in run S5); 2.894 ns in the clock report against 4.33 | run S8 |
+| frame rate | at least 45 kHz sustained | 45.005 kHz | run S8 (bench `test=workload`) |
+| latency | at most 2,160 core cycles | 2,115 | run S8 (bench `test=workload`) |
+| static IR drop | 2% per rail at 1.25 x virus power | VDD 0.599%, VSS 0.548% | run S8, `scripts/ir_report.py` |
+| cells | about 31,000 (limit 62,000) | 44,750 after synthesis, 36,037 without buffers and ties (44,811 and 36,034 in run S8) | synthesis at RTL freeze; run S8's size check |
+| outline | 2,751.84 um square die at 56% | 2,751.84 um die, 2,026.08 um core, 56.1% at floorplan, 58.5% routed | run S8 |
+| signal layers | Metal5 and below | met, port pins on Metal5 | run S8 |
+| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S8 |
+| scan | 8 chains within 2% | 601 to 602 flops, 30 lockup latches, shift simulation passes | run S8 |
+| bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S8 |
+| CI | about 20 minutes | 21 min 16 s on a clean clone of 2422fab beside a flow run (20 min 11 s on e4aeefb) | `.ci/run` at 8 threads, empty HOME |
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 96b7754, signed off by run S5
+(`runs/s5_release.rst`) with the record that run S4 wrote (the `runs/signoff.csv` of commit
+84f3e39). S5 rebuilt it from an empty build folder in a fresh checkout of commit 1bda793,
+whose design, flow and sign-off files equal those of 96b7754. To rebuild it, check out
+96b7754 and run the three commands above. Figures in this table come from run S5 unless a
+row says otherwise.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -41,52 +126,6 @@ run S5 unless a row says otherwise.
 | scan | 8 chains within 2% | 601 to 602 flops, 30 lockup latches, shift simulation passes | run S5 |
 | bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S5 |
 | CI | about 20 minutes | 23 min 6 s on a clean clone of 8495154 (20 min 33 s on 1bda793, 23 min 28 s on 84f3e39) | `.ci/run` at 8 threads, empty HOME |
-
-### Closed
-
-- Specification, interface, integration notes, reference model and vectors, and the
-  design review table.
-- RTL of every unit with the nine SRAMs, clock gates, synchronizers and pads; RTL freeze.
-- The self-checking bench with twelve runs and a power-virus workload that toggles every
-  coefficient bit and writes the calibration SRAMs; coverage, mutants, gate-level
-  simulation and equivalence.
-- Constraints for func, shift and capture, with the capture outputs timed against
-  `tx_clk` as the tester strobes them.
-- The flow from synthesis to GDS at the frozen outline: port registers by their pads on
-  clock branches at their domain's mean, scan chains that start at the link input
-  registers, clock trees, a three-round post-route ECO that reads the slew and
-  capacitance limits off extracted wires, and fill.
-- Hand-off views (`make views`), the generated pad list, the labelled layout picture and
-  the power-virus record (`runs/s4_virus.rst`).
-- The items that runs S1 and S2 left open (`runs/c1_closure.rst`, `runs/c2_closure.rst`).
-- Each of the project's own sign-off scripts fails on a bad input (`tests/bad_inputs.sh`,
-  5 of 5 caught on the S5 build). The first try found two bad RTL copies that the
-  four-state reset check passed; the check now samples after each clock edge and from
-  130 ns, before the reset release, and passes on the RTL (`runs/s5_release.rst`). S5's
-  sign-off scripts ran the check as it was before.
-
-### Open
-
-- CI takes 20.5 to 23.5 minutes against its 20-minute aim (clean clones of 1bda793,
-  84f3e39 and 8495154, each with all checks passing). Timing-driven global placement of the
-  45,000-cell netlist takes 18 to 21 of them, and a faster placement would no longer be the
-  one that the flow builds.
-- The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
-  the 5% derate, so the output link is timed from the netlist and SPEF at the hand-off.
-- Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw) stay
-  listed in `tb/README.rst`, each with the reason that no pin shows it.
-
-## Release 1.0
-
-Release 1.0 is the design and flow of commit 96b7754, signed off by run S5 (`make signoff`
-and `signoff run --release` on a rebuild from an empty build folder), with the record that
-run S4 wrote (`runs/signoff.csv`) and the documents of the commit that lands them. The
-commits after 96b7754 change no file that the flow reads. It holds:
-
-- the frozen RTL and the bench, with the virus workload,
-- the constraints of the three modes and the flow from synthesis to GDS and views,
-- the pad list generated from the S5 database and the integration notes,
-- the sign-off configuration, the record of S4 and the release run S5.
 
 ## RTL freeze
 
@@ -122,6 +161,7 @@ the flow platform in `$FLOW_HOME`.
 | `make gds` | the whole flow to `build/flow/6_final.gds` |
 | `make views` | hand-off views from the final database into `build/flow/views` |
 | `make signoff` | the whole flow, the views, every sign-off check and the project's own scripts; `SIGNOFF_ARGS=--record` writes the record, and a later `SIGNOFF_ARGS=--release` is the release run against it (the command refuses both in one run) |
+| `make clock_report` | clock power by root, buffers, insertion delay and clock wire per layer of the final database, held to `signoff/clock_budget.tcl` (run by `make signoff`) |
 | `bash tests/bad_inputs.sh` | each own sign-off script on a bad input made from a finished build and its sign-off run |
 | `make pad_list RUN=name` | regenerates `doc/pad_list.csv` from the final database |
 | `make layout_picture RUN=name` | the labelled layout picture |
