@@ -121,7 +121,7 @@ global route's repair, slow and fast corner.
      - 0.89 to 1.06
      - not estimated
      - +0.612 / +0.047
-     - see run S7
+     - +0.277 / -0.135 (run S7, closed by its ECO)
 
 T1 already took the clock network from 37.3 to 13.2 mW. The pipeline's eight clone trees
 are 4 levels deep against 17, and the ``clk`` mean arrival at the slow corner fell from
@@ -137,8 +137,8 @@ are 4 levels deep against 17, and the ``clk`` mean arrival at the slow corner fe
   the trunk nets modelled on Metal4 and Metal5, as they are routed, T4 still had 8: six
   SRAM clock pins at up to 0.70 ns, ``spi_miso_reg`` (840 um from its tree buffer) and a
   BIST collar register. The SRAM clock pins count as register clocks, so their nets are
-  leaf nets that the router may put on Metal2 and Metal3. T5 drives the long wire from a buffer 16 beside the tree buffer,
-  on a trunk net, and puts a buffer 8 at the SRAM. T5 had no clock pin above 0.145 ns at
+  leaf nets that the router may put on Metal2 and Metal3. T5 drives the long wire from a
+  buffer 16 beside the tree buffer, on a trunk net, and puts a buffer 8 at the SRAM. T5 had no clock pin above 0.145 ns at
   the typical corner, and T6 lowered the sizing threshold to keep a margin.
 - T4's fast-corner hold after global route (-0.194 ns) was gone in T5 (+0.050 ns) and the
   tree stage's hold repair added 198 buffers against 390 in S5.
@@ -157,7 +157,9 @@ Each hangs on a buffer 16 600 to 840 um away, on up to 1.8 mm of Metal4 and Meta
 the placement estimate had read under 0.15 ns. We stopped S6 in its ECO stage and gave
 every clock pin more than 250 um from its driver a leaf buffer beside it (T7, 19 leaves:
 the pipeline gate and its clones, BIST collar registers, ``spi_miso_reg`` and one lockup
-latch). The port branches keep their structure. T7 is the tree of run S7. The clock report
+latch). The port branches keep their structure. T7 is the tree of run S7, whose routed
+database read at most 0.111 ns in the same check, and the sign-off of S8 measured 110.9 ps
+at the typical corner (``s8_release.rst``). The clock report
 of T5 on its estimate (the output of ``scripts/clock_report.tcl`` without its budget part)
 is ``t1_clock_tree_t5.txt``.
 
@@ -165,6 +167,6 @@ What was not checked here
 -------------------------
 
 The tree-stage estimates use placement parasitics and the activity of S5's layout, so the
-sign-off figures of S7 and S8 decide the targets. Of T2 only the tap report was read before its
-folder was removed. T6 and T7 were not routed on their own, since S6 and S7 route the
+sign-off figures of S7 and S8 decide the targets. Of T2 only the tap report was read
+before its folder was removed. T6 and T7 were not routed on their own, since S6 and S7 route the
 same trees.
