@@ -144,12 +144,12 @@ arrival with the 5% derate over the ``clk`` domain's registers and latches. Both
 reports are committed: ``s5_clock_report.txt`` and ``s8_clock_report.txt``.
 
 Clock wire moved to the upper layers, as planned: 62% of it now lies on Metal4 and Metal5,
-against 36%. The trunk nets of the ``clk`` root average 715 um, and the longest (2.1 mm)
-feed the SRAM taps from the root. A leaf net is at most 60 um across by construction.
+against 36%. The trunk nets of the ``clk`` root average 715 um, the longest 2.1 mm, against
+227 um and 1.7 mm in release 1.0.
 
 The sign-off's ``clock_skew_ns`` fell from 2.67 to 1.21 ns. Its largest part is still
 the intended 1 ns lead of the SRAMs, whose taps kept 0.89 to 1.06 ns of it against 1.08 to
-1.32 ns in release 1.0 (``reports/cts_clock_taps.rpt``). Hold repair placed 541 delay cells
+1.32 ns in release 1.0 (the tree stage's tap report). Hold repair placed 541 delay cells
 against 1,026, and the standard-cell area fell by 73,000 um2.
 
 What was not checked

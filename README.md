@@ -46,7 +46,7 @@ empty. Release 1.0 stays signed off by run S5 (below).
   `signoff/clock_budget.tcl`), and the tree-stage power estimate with typical views
   (`scripts/power_estimate.tcl`), recorded in `runs/t1_clock_tree.rst`.
 - Hand-off views (`make views`), the generated pad list, the labelled layout picture and
-  the power-virus records (`runs/s4_virus.rst`, `runs/s7_virus.rst`).
+  the power-virus records (`runs/s4_virus.rst`, `runs/s8_virus.rst`).
 - The items that runs S1 and S2 left open (`runs/c1_closure.rst`, `runs/c2_closure.rst`).
 - Each of the project's own sign-off scripts fails on a bad input (`tests/bad_inputs.sh`,
   6 of 6 caught on the S8 build, the clock budget among them).
