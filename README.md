@@ -41,7 +41,8 @@ empty. Release 1.0 stays signed off by run S5 (below).
   clock branches at their domain's mean, scan chains that start at the link input
   registers, clock trees built from a plan (buffer 4 leaves, buffer 8 levels on Metal4 and
   Metal5, the pipeline gate cloned per cluster of its registers), a three-round post-route
-  ECO that reads the slew and capacitance limits off extracted wires, and fill.
+  ECO that reads the slew and capacitance limits off extracted wires, a clock fanout ECO,
+  and fill.
 - Clock power by root against its budget (`scripts/clock_report.tcl`,
   `signoff/clock_budget.tcl`), and the tree-stage power estimate with typical views
   (`scripts/power_estimate.tcl`), recorded in `runs/t1_clock_tree.rst`.
