@@ -54,9 +54,9 @@ empty. Release 1.0 stays signed off by run S5 (below).
 
 ### Open
 
-- CI takes 20 to 23.5 minutes against its 20-minute aim (20 min 11 s and 21 min 16 s on
-  clean clones of e4aeefb and 2422fab, each beside a flow run, with all checks passing;
-  20.5 to 23.5 minutes on release 1.0's commits). Timing-driven global placement of the
+- CI takes 20 to 25 minutes against its 20-minute aim (24 min 51 s on a clean clone of
+  54d06ee with nothing beside it, 20 min 11 s and 21 min 16 s on e4aeefb and 2422fab beside
+  flow runs, all checks passing; 20.5 to 23.5 minutes on release 1.0's commits). Timing-driven global placement of the
   45,000-cell netlist takes 18 to 21 of them, and a faster placement would no longer be the
   one that the flow builds.
 - The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
@@ -98,7 +98,7 @@ Figures in this table come from the release run of S8 unless a row says otherwis
 | DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S8 |
 | scan | 8 chains within 2% | 601 to 602 flops, 30 lockup latches, shift simulation passes | run S8 |
 | bench, coverage, mutants | all runs pass, 90%, 26 of 30 and 14 of 20 | 12 of 12, lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S8 |
-| CI | about 20 minutes | 21 min 16 s on a clean clone of 2422fab beside a flow run (20 min 11 s on e4aeefb) | `.ci/run` at 8 threads, empty HOME |
+| CI | about 20 minutes | 24 min 51 s on a clean clone of 54d06ee (21 min 16 s on 2422fab and 20 min 11 s on e4aeefb, beside flow runs), all checks passing | `.ci/run` at 8 threads, empty HOME |
 
 ## Release 1.0
 
