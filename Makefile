@@ -127,5 +127,9 @@ layout_picture: finish
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/6_final.def $(BUILD)/reports/layout.png $(if $(RUN),--run $(RUN))
 
 # RELEASE 1.2
+include eco/patched.mk
 include eco/clipped.mk
 include eco/layout.mk
+
+# RELEASE 1.3
+include eco/linkfix.mk

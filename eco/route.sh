@@ -15,7 +15,9 @@ violations() {
 }
 
 # NETS TO ROUTE
-route prepare "$ECO_START" "$build/5_7_spares.odb" "$work/held_1.odb" "$work/held_1.def" "$work/signal_1.txt" "$work/ties.txt"
+# ECO_EDITED is the edited database, release 1.2's spares stage unless set
+edited=${ECO_EDITED:-$build/5_7_spares.odb}
+route prepare "$ECO_START" "$edited" "$work/held_1.odb" "$work/held_1.def" "$work/signal_1.txt" "$work/ties.txt"
 : > "$work/released.txt"
 held=1
 declare -A version=([signal]=1)
