@@ -59,9 +59,10 @@ clock         side   frequency     source and use
 ============  =====  ============  ===================================================
 ``clk``       south  100 MHz       from the board, clocks the core, the SRAMs and the
                                    output link
-``rx_clk``    west   100 MHz       forwarded by the front-end die with the link data,
-                                   clocks only the input registers and the FIFO write
-                                   side
+``rx_clk``    west   100 MHz,      forwarded by the front-end die with the link data,
+                     within 100    clocks only the input registers and the FIFO write
+                     ppm of        side
+                     ``clk``
 ``spi_sclk``  south  up to 25 MHz  from the SPI master, clocks the SPI shift logic and
                                    holding register
 ``tx_clk``    east   100 MHz       output, ``clk`` passed through a clock gate and a
@@ -106,7 +107,7 @@ delay largely cancels between ``tx_clk`` and the data. ``irq`` is updated only o
 core cycle, and the FPGA synchronizes it.
 
 The SPI slave works in mode 0 (clock idle low, data sampled on the rising edge), most
-significant bit first, at up to 25 MHz. A write is 24 bits long and a read 40 bits, with
+significant bit first, at up to 25 MHz. A write is 24 bits long and a read 32 bits, with
 eight dummy bits before the data. Two accesses must be at least 16 ``spi_sclk`` periods
 apart, counted from the last bit of the first. ``spi_miso`` is always driven, low outside
 the data bits of a read.

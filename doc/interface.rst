@@ -134,8 +134,10 @@ addr     name                 access  reset    function
 ...      ...                                   CAL_DATA5 to CAL_DATA7: M01 to M03
 0x28     CAL_DATA8            RW      0        staged M10 (CAL2 bits 15:0)
 ...      ...                                   CAL_DATA9 to CAL_DATA11: M11 to M13
-0x2C     CAL_WRITE            W       0        bits 9:0 pixel; writes the staged words; reads 0
-0x2D     CAL_READ             W       0        bits 9:0 pixel; reads into CAL_READBACK; reads 0
+0x2C     CAL_WRITE            W       0        bits 9:0 pixel, bits 15:10 are ignored; writes
+                                               the staged words; reads 0
+0x2D     CAL_READ             W       0        bits 9:0 pixel, bits 15:10 are ignored; reads
+                                               into CAL_READBACK; reads 0
 0x30     CAL_READBACK0        R       0        read-back, same layout as CAL_DATA0
 ...      ...                                   CAL_READBACK1 to CAL_READBACK11 at 0x31 to 0x3B
 =======  ===================  ======  =======  =================================================
@@ -220,7 +222,8 @@ link reset during reception       The receiving frame buffer is freed and the fr
                                   processing is not touched.
 link reset between bursts         Nothing is lost. A burst whose first word is sampled
                                   once the ``rx_clk`` side has left the reset is received.
-                                  A burst still running at that moment is a framing error.
+                                  A burst still running at that moment is treated as in
+                                  the specification's "Link receiver and framing".
 pipeline reset during a frame     The processing frame buffer and the filling output
                                   buffer are freed and the frame counted as dropped.
                                   The serializer finishes a frame it is sending.
@@ -235,7 +238,8 @@ frame buffer full and pipeline    Hand-over in the order the frames became full.
 busy                              frames leave in arrival order.
 ``rst_n`` during an SPI access    The access is ignored. An access whose last bit comes on
                                   the third ``spi_sclk`` edge after release or later is
-                                  served.
+                                  served. The data of a read that ``rst_n`` meets are
+                                  undefined.
 ``spi_cs_n`` rising straight      The write is completed.
 after a write's last bit
 ================================  ========================================================

@@ -34,6 +34,16 @@ block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 
+def used(inst):
+    """A spare is in use when an output of it drives an input."""
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net is not None:
+            if any(other.isInputSignal() for other in net.getITerms()):
+                return True
+    return False
+
+
 def centre(box):
     return ((box.xMin() + box.xMax()) / 2.0 / dbu, (box.yMin() + box.yMax()) / 2.0 / dbu)
 
@@ -72,6 +82,7 @@ for number in sorted(islands):
     y = (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2.0 / dbu
     kinds = collections.Counter(kind for kind, inst in cells if kind != "tie")
     ties = sorted(inst.getName() for kind, inst in cells if kind == "tie")
+    in_use = sorted(inst.getName() for kind, inst in cells if kind != "tie" and used(inst))
     rows.append({
         "island": number,
         "x_um": f"{x:.2f}",
@@ -81,6 +92,7 @@ for number in sorted(islands):
         "ties": len(ties),
         "kinds": " ".join(f"{kind}:{kinds[kind]}" for kind in sorted(kinds)),
         "tie_cells": " ".join(ties),
+        "in_use": " ".join(in_use),
     })
 with open(list_path, "w", newline="") as output:
     writer = csv.DictWriter(output, fieldnames=list(rows[0]) if rows else ["island"])
@@ -103,12 +115,11 @@ for number in sorted(islands):
             fail(f"{inst.getName()} is not dont_touch")
 
 # TIES
-# Every signal input of a spare is held by a tie cell of its own island, and no tie cell
-# holds more than eight inputs
-tie_loads = collections.Counter()
+# Every signal input of a spare that is not in use is held by a tie cell of its own island,
+# and every tie cell holds one to eight inputs, a change's constants among them
 for number in sorted(islands):
     for kind, inst in islands[number]:
-        if kind == "tie":
+        if kind == "tie" or used(inst):
             continue
         for iterm in inst.getITerms():
             if not iterm.isInputSignal():
@@ -125,12 +136,13 @@ for number in sorted(islands):
             tie = drivers[0].getInst().getName()
             if not tie.startswith(f"spare_{number}_tie_"):
                 fail(f"{pin} is held by {tie}, outside its island")
-            tie_loads[tie] += 1
 for number in sorted(islands):
     for kind, inst in islands[number]:
         if kind != "tie":
             continue
-        loads = tie_loads[inst.getName()]
+        loads = sum(1 for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None
+                    for other in iterm.getNet().getITerms()
+                    if other.isInputSignal() and other.getInst().getMaster().getName() != "sg13g2_antennanp")
         if loads == 0 or loads > MAX_TIE_LOADS:
             fail(f"{inst.getName()} holds {loads} inputs, allowed 1 to {MAX_TIE_LOADS}")
 
@@ -153,7 +165,8 @@ if beyond:
          f"farthest {farthest[1]} at {farthest[0]:.1f} um")
 
 summary = (f"{len(islands)} islands, {sum(len(cells) for cells in islands.values())} cells "
-           f"({sum(row['ties'] for row in rows)} tie cells), {len(logic)} logic cells, "
+           f"({sum(row['ties'] for row in rows)} tie cells, "
+           f"{sum(len(row['in_use'].split()) for row in rows)} in use), {len(logic)} logic cells, "
            f"farthest {farthest[0]:.1f} um")
 if failures:
     print(f"ISLANDS FAIL: {len(failures)} failures; {summary}")

@@ -76,7 +76,9 @@ by run S5. The three releases and their commands are below.
 
 - Release 1.3 repairs the link receiver's FIFO read side, which fell behind the link on
   short bursts at the least gap. The patch on release 1.2's sources and its bench tests are
-  in `eco/linkfix.patch` (`make linkfix_src`); its layout ECO and sign-off are not done yet.
+  in `eco/linkfix.patch` (`make linkfix_src`), the metal-only layout change on spare cells in
+  `eco/linkfix.tcl` (`make linkfix`), and its sign-off configuration in
+  `signoff/cryolite_sbe_linkfix.toml`. The layout has not been built or signed off yet.
 - Six of the 272 spare tie nets have wiring above Metal2, where signal nets needed their
   tracks, and 492 start signal nets were rerouted by the held-wiring route in run S11 (no
   clock net); both are listed in `runs/s9_clipped.rst` and `runs/s11_clean.rst`.
