@@ -179,15 +179,17 @@ diff -ruN -x __pycache__ -x .pytest_cache -x .source_hash a/rtl/frame_rx.sv b/rt
 diff -ruN -x __pycache__ -x .pytest_cache -x .source_hash a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -12,7 +12,7 @@
+@@ -12,8 +12,8 @@
  
  Frames, results, coefficients, calibration and the count of clipped pixels of each frame
  come from ``tests/cases``, which ``model/gen_vectors.py`` writes from the model. In release
 -1.2 the bench and the SRAM model read them from the patched copy in ``build/clipped/src``. The 1024x64 SRAM model preloads CAL0 to
-+1.3 the bench and the SRAM model read them from the patched copy in ``build/linkfix/src``. The 1024x64 SRAM model preloads CAL0 to
- CAL2 from the case of the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+-CAL2 from the case of the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
++1.3 the bench and the SRAM model read them from the patched copy in ``build/linkfix/src``.
++The 1024x64 SRAM model preloads CAL0 to CAL2 from the case of the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
  watchdog stops a run that hangs.
  
+ Runs
 @@ -42,7 +42,11 @@
     * - ``test=errors +case=small``
       - CRC errors, bursts one word short, one word long and of one word, each followed by a
@@ -201,6 +203,15 @@ diff -ruN -x __pycache__ -x .pytest_cache -x .source_hash a/tb/README.rst b/tb/R
     * - ``test=overflow +case=clipped``
       - Frames held by PIPE_RESET fill both frame buffers, and the third burst is dropped and
         raises ``irq``. Then CLIPPED overflows: 64 frames that clip every pixel take it once
+@@ -290,7 +294,7 @@
+     alternates every cycle, and the specification does not tie that phase to the reset
+     release.
+ 
+-``rtl/frame_rx.sv:96``, ``u_core.u_frame_rx.take`` never reset
++``rtl/frame_rx.sv:100``, ``u_core.u_frame_rx.take`` never reset
+     ``take`` tells the sequencer that framing has taken a start word. Without its reset it
+     outlives a link reset set in the cycle right after the take, and the sequencer marks a
+     frame buffer receiving, frees it in the next cycle and counts the burst as dropped. The
 diff -ruN -x __pycache__ -x .pytest_cache -x .source_hash a/tb/cryolite_sbe_tb.sv b/tb/cryolite_sbe_tb.sv
 --- a/tb/cryolite_sbe_tb.sv
 +++ b/tb/cryolite_sbe_tb.sv

@@ -132,6 +132,35 @@ fi
 expect_fail spare_islands "logic cells beyond 150 um of every island" \
     openroad -no_init -no_splash -exit -python eco/islands.py "$work/spares_without_01.odb" "$work/islands.csv"
 
+# Every input of island 02's spares on its first tie cell, which then holds more than eight
+cat > "$work/load_tie.py" <<'EOF'
+import sys
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+tie = block.findNet("spare_02_tie_0_lo")
+if tie is None:
+    sys.exit("no tie net spare_02_tie_0_lo in the spare database")
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_02_") and "_tie_" not in inst.getName():
+        inst.setDoNotTouch(False)
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal():
+                iterm.disconnect()
+                iterm.connect(tie)
+odb.write_db(database, sys.argv[2])
+EOF
+if ! openroad -no_init -no_splash -exit -python "$work/load_tie.py" "$spares" "$work/spares_tie_overloaded.odb" \
+        > "$work/load_tie.log" 2>&1; then
+    echo "bad inputs: island 02's tie was not loaded (log $work/load_tie.log)"
+    exit 1
+fi
+expect_fail spare_tie_loads "spare_02_tie_0 holds" \
+    openroad -no_init -no_splash -exit -python eco/islands.py "$work/spares_tie_overloaded.odb" "$work/islands_tie.csv"
+
 # FOUR-STATE RESET
 # $1 case name, $2 the reset assignment in rtl/regs.sv, $3 its replacement
 xprop_case() {
