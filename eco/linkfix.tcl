@@ -57,8 +57,8 @@ set framing_error [q_net u_core.rx_framing_error_reg]
 set free_loads [functional_loads $free_available]
 
 # SPARE ISLAND
-# The island nearest to the loads of fb_free_available gives a NOR2, an inverter and a
-# NAND2 for the OR of that flag and the two error flags.
+# The island nearest to the loads of fb_free_available gives a NOR2, a NAND2 and an
+# inverter for the OR of that flag and the two error flags.
 set x 0.0
 set y 0.0
 foreach iterm $free_loads {
@@ -94,33 +94,37 @@ foreach kind {nor2 inv nand2} {
     $inst setDoNotTouch 0
     dict set spares $kind $inst
 }
-# The ending register's loads take the tie net of the inverter's group
+# The ending register's loads take the tie net of the inverter's group. Its Q is ending
+# itself, as it resets to 0.
 set tie [[[dict get $spares inv] findITerm A] getNet]
 
 # EDITS
-# buffer_free = fb_free_available | crc_error | framing_error, as NAND2(NOR2, INV)
+# fb_free_available resets to 1 and the design's flops reset to 0, so its register holds the
+# complement, and so do the loads expect. buffer_free = fb_free_available | crc_error |
+# framing_error is the NAND2 of the error flags' NOR2 and that Q, and its loads take the
+# inverter of it.
 proc new_net {name} {
     if {[$::block findNet $name] ne "NULL"} {
         error "net $name exists already"
     }
     return [odb::dbNet_create $::block $name]
 }
-set any_error [new_net u_core.u_frame_rx.eco_no_error]
-set none_free [new_net u_core.u_frame_rx.eco_none_free]
+set no_error [new_net u_core.u_frame_rx.eco_no_error]
 set buffer_free [new_net u_core.u_frame_rx.buffer_free]
+set no_buffer [new_net u_core.u_frame_rx.eco_no_buffer]
 set nor [dict get $spares nor2]
-set inv [dict get $spares inv]
 set nand [dict get $spares nand2]
+set inv [dict get $spares inv]
 move_pin [$nor findITerm A] $crc_error
 move_pin [$nor findITerm B] $framing_error
-[$nor findITerm Y] connect $any_error
-move_pin [$inv findITerm A] $free_available
-[$inv findITerm Y] connect $none_free
-move_pin [$nand findITerm A] $any_error
-move_pin [$nand findITerm B] $none_free
+[$nor findITerm Y] connect $no_error
+move_pin [$nand findITerm A] $no_error
+move_pin [$nand findITerm B] $free_available
 [$nand findITerm Y] connect $buffer_free
+move_pin [$inv findITerm A] $buffer_free
+[$inv findITerm Y] connect $no_buffer
 foreach iterm $free_loads {
-    move_pin $iterm $buffer_free
+    move_pin $iterm $no_buffer
 }
 
 # A one-word burst fails framing in the cycle of its take: single's loads take its D net
@@ -138,7 +142,7 @@ dict for {kind inst} $spares {
 
 # CHECKS
 set over {}
-foreach net [list $tie $single_taken $crc_error $framing_error $free_available $buffer_free $any_error $none_free] {
+foreach net [list $tie $single_taken $crc_error $framing_error $free_available $no_error $buffer_free $no_buffer] {
     if {[loads $net] > 8} {
         lappend over "[$net getName] [loads $net]"
     }
@@ -160,7 +164,7 @@ foreach edit $edits {
     puts $out [format "  %-36s %-36s %s" {*}$edit]
 }
 puts $out "\nloads after the edits"
-foreach net [list $tie $single_taken $crc_error $framing_error $free_available $buffer_free] {
+foreach net [list $tie $single_taken $crc_error $framing_error $free_available $buffer_free $no_buffer] {
     puts $out [format "  %-36s %d" [$net getName] [loads $net]]
 }
 close $out
