@@ -8,6 +8,8 @@ Rows C1 to C5 come from a reading of the release 1.1 clock-tree plan against the
 sources and a clean rebuild of release 1.0. Rows E1 to E9 come from readings of the release
 1.2 ECO plan against the released sources (E1 to E5 on release 1.1, E6 to E8 from the same
 change planned on release 1.0), and rows E10 and E11 from the ECO's trial runs H1 and H2.
+Rows L1 to L4 come from a report of frames lost by release 1.2's link receiver and from the
+bench runs of its repair in release 1.3.
 The last column names the bench run (``+test=...``) or flow step that covers the row.
 
 .. list-table::
@@ -257,3 +259,38 @@ The last column names the bench run (``+test=...``) or flow step that covers the
        diodes; the net is held constant in every mode, so no timed path crosses it.
      - ECO cell report (loads before and after) and the repair stage's fanout check on the
        changed nets in run S11.
+   * - L1
+     - One-word bursts at the least gap with ``rx_clk`` equal to ``clk``: each taken one
+       costs three core cycles (the read and a two-cycle pause) against two ``rx_clk``
+       cycles on the link, so the FIFO fills after eleven of them, words and their burst
+       marks are discarded, and the good frame after twelve is lost.
+     - high
+     - ``frame_rx`` reads in every cycle in which the FIFO is not empty, and a one-word
+       burst fails framing in the cycle of its take.
+     - ``test=errors``: 100 one-word bursts and a good frame at equal clocks (on release
+       1.2's RTL the run fails 17 checks in L1 to L3's steps).
+   * - L2
+     - Two-word bursts at the least gap with ``rx_clk`` 100 ppm fast: the pause after each
+       taken burst uses up the idle cycle, so any faster ``rx_clk`` fills the FIFO in the
+       end (120,000 bursts lost counts and the frame after them).
+     - high
+     - No pause after a taken burst, and the specification gives the offset met (100 ppm
+       either way for bursts up to 9,999 words).
+     - ``test=errors``: 60,000 two-word bursts at 100 ppm fast and a good frame.
+   * - L3
+     - Without the pause, a start word read in the cycle after an end word meets buffer
+       states that do not yet show the verdict. With FB0 held full, a burst that needs the
+       buffer that an error has just freed is dropped (60 of 2,000 two-word bursts at
+       ``rx_clk`` 1% fast, on the repaired RTL without the fix below).
+     - high
+     - A registered CRC or framing error counts as a free buffer for that start word.
+     - ``test=errors``: 2,000 two-word bursts into FB1 while PIPE_RESET holds a frame in
+       FB0.
+   * - L4
+     - Bursts longer than 9,999 words at the least gap with ``rx_clk`` 100 ppm fast bring
+       more words than one read a cycle can take, so the FIFO fills whatever the read side
+       does.
+     - low
+     - Not changed. The specification states the limit. Such bursts already fail framing.
+     - ``test=errors`` sends one 65,536-word burst at 100 ppm fast, which the FIFO absorbs;
+       a run of such bursts is not simulated.
