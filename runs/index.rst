@@ -287,3 +287,23 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router and kit deck)
      - 715,385
      - ``s11_clean.rst``
+   * - S13
+     - clean clone of 3705b2c, empty build, pulled to ebdebce for release 1.3
+     - record run of release 1.3 (``make linkfix_signoff --record`` PASS, 29 checks; own scripts pass)
+     - +0.301
+     - 0.000
+     - +0.062
+     - 0
+     - 0 (router and kit deck)
+     - 715,385
+     - ``s13_linkfix.rst``
+   * - S14
+     - S13's layout, checkout at 84bab07
+     - release run (``SIGNOFF PASS``, 31 checks, lock and record among them)
+     - +0.301
+     - 0.000
+     - +0.062
+     - 0
+     - 0 (router and kit deck)
+     - 715,385
+     - ``s13_linkfix.rst``

@@ -8,35 +8,48 @@ integrals per pixel leave on a 16-bit link to the module FPGA. Control, calibrat
 and memory test run over SPI. The chip is one flat level, `cryolite_sbe`, with its pad ring
 of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
-![Layout of run S11 (release 1.2): ECO cells red, spare islands green](runs/layout_s11.png)
+![Layout of run S13 (release 1.3): the spare cells in use and the registers of the change red, spare islands green](runs/layout_s13.png)
 
 ## Status
 
-Release 1.2 adds the read-only register CLIPPED (0x0C), which counts the pixels whose A_0
-or A_1 sits at a range end of sat16, as a scripted ECO on release 1.1's routed layout,
-with 68 spare-cell islands for later metal-only fixes (the specification's "Layout of
-release 1.2" and "Spare cells" sections, `runs/s9_clipped.rst`, `runs/s11_clean.rst`).
-Run S9 built it and wrote its record (`make clipped_signoff SIGNOFF_ARGS=--record`,
-`SIGNOFF PASS` with 30 checks), and the release run S10 passed against that record. Run
-S11 then built release 1.2 from a clean clone of commit a9b8669 with an empty build
-folder, release 1.1's base stages included, with one more ECO buffer that brings release
-1.1's scan-enable net of the clock gates from 15 loads to 8, and ran `make clipped_signoff
-SIGNOFF_ARGS=--release`: `SIGNOFF PASS` with 30 checks (the record 27 of 27 against S9's;
-the lock not applicable outside the working checkout) and the project's own scripts 6 of 6
-(scan shift, four-state reset on the patched RTL, island list, drop per rail, clock
-budget). The release run S12, `signoff run --release` in the working checkout at commit
-c6c00ea on S11's layout, gave `SIGNOFF PASS` with 31 checks, the lock and the record among
-them, and the same figures. Release 1.2 is **signed off** by S11 and S12. No start cell moved or was removed, and
-hold, port skew and clock power stayed within 3 ps and 0.01 mW of release 1.1.
+Release 1.3 repairs the link receiver's FIFO read side, which paused after every taken
+burst and so fell behind the link on short bursts at the least gap, losing words and the
+good frame after them (design review rows L1 to L4, `runs/s13_linkfix.rst`). `frame_rx`
+now reads in every cycle in which the FIFO is not empty, and `rx_clk` may be 100 ppm
+faster or slower than `clk` for bursts of up to 9,999 words (the specification's "Link
+receiver and framing"). The change is a patch on release 1.2's sources
+(`eco/linkfix.patch`) and a metal-only change on release 1.2's routed layout: three spare
+cells of island 43 and three moved pins, with no cell added, removed, resized or moved
+(the specification's "Layout of release 1.3"). Run S13 built releases 1.1, 1.2 and 1.3
+from a clean clone with an empty build folder and wrote release 1.3's record (`make
+linkfix_signoff SIGNOFF_ARGS=--record`): `SIGNOFF PASS` with 29 checks, the lock not
+applicable outside the working checkout, and the project's own scripts 6 of 6. The release
+run S14, `signoff run --release` in the working checkout at commit 84bab07 on S13's layout,
+gave `SIGNOFF PASS` with 31 checks, the lock and the record (27 of 27) among them, and the
+same figures. Release 1.3 is **signed off** by S13 and S14. Setup, hold, port skew and
+power stayed within 4 ps and 0.01 mW of release 1.2.
 
-Release 1.1 is **signed off** by the release run of S8, with the record that S7 wrote.
-It rebuilt the clock trees from a plan on release 1.0's frozen RTL and placement, which
-took the clock network from 38.6 to 13.8 mW and the chip from 150.7 to 125.3 mW at the
-virus load (`runs/t1_clock_tree.rst`, `runs/s8_release.rst`). Release 1.0 stays signed off
-by run S5. The three releases and their commands are below.
+Release 1.2 adds the read-only register CLIPPED (0x0C) and 68 spare-cell islands as a
+scripted ECO on release 1.1's routed layout (`runs/s9_clipped.rst`, `runs/s11_clean.rst`).
+It is **signed off** by the clean-clone run S11 (`SIGNOFF PASS` with 30 checks, the record
+of S9 27 of 27) and the release run S12 (31 checks, the lock among them). Release 1.1 is
+**signed off** by the release run of S8, with the record that S7 wrote. It rebuilt the
+clock trees from a plan on release 1.0's frozen RTL and placement, which took the clock
+network from 38.6 to 13.8 mW and the chip from 150.7 to 125.3 mW at the virus load
+(`runs/t1_clock_tree.rst`, `runs/s8_release.rst`). Release 1.0 stays signed off by run S5.
+The four releases and their commands are below.
 
 ### Closed
 
+- Release 1.3: the read-pace repair of `frame_rx` as a patch on release 1.2's sources
+  (`eco/linkfix.patch`, `make linkfix_src`), four new steps in the bench's errors run that
+  fail on release 1.2's RTL, the metal-only layout change on spare cells (`eco/linkfix.tcl`,
+  `make linkfix`), and the release 1.3 sign-off configuration with base layers and clock
+  tree frozen.
+- The documents state the table size the chip is built with, BIST refusal during a run,
+  the output buffer order, the SRAMs over `rst_n`, a burst through a reset release, what
+  clearing TX_CLK_ON stops, the ignored bits of CAL_WRITE and CAL_READ, the data of a read
+  that `rst_n` meets, the read length of 32 bits, and the `rx_clk` offset.
 - Release 1.2: CLIPPED as a patch on a copy of the frozen sources (`eco/clipped.patch`,
   `make clipped_src`), with its model, vectors and bench runs; the layout ECO by named
   edits, spare islands, the held-wiring route and the checks of `eco/`; the release 1.2
@@ -66,7 +79,8 @@ by run S5. The three releases and their commands are below.
 - The items that runs S1 and S2 left open (`runs/c1_closure.rst`, `runs/c2_closure.rst`).
 - Each of the project's own sign-off scripts fails on a bad input (`tests/bad_inputs.sh`,
   7 of 7 caught on the S8 and S9 builds and on S11's ECO and base builds, the clock budget
-  and the island check among them).
+  and the island check among them; 8 of 8 on S13's release 1.3 build, with a second island
+  case that loads one tie cell with 27 inputs).
 - Release 1.2 from a clean clone with an empty build folder (run S11), with release 1.1's
   base stages pinned to 7 threads as S7 and S8 ran them.
 - Release 1.1's scan-enable net of the clock gates (`net11331`, 15 loads) is split by one
@@ -74,32 +88,71 @@ by run S5. The three releases and their commands are below.
 
 ### Open
 
-- Release 1.3 repairs the link receiver's FIFO read side, which fell behind the link on
-  short bursts at the least gap. The patch on release 1.2's sources and its bench tests are
-  in `eco/linkfix.patch` (`make linkfix_src`), the metal-only layout change on spare cells in
-  `eco/linkfix.tcl` (`make linkfix`), and its sign-off configuration in
-  `signoff/cryolite_sbe_linkfix.toml`. The layout has not been built or signed off yet.
-- Six of the 272 spare tie nets have wiring above Metal2, where signal nets needed their
-  tracks, and 492 start signal nets were rerouted by the held-wiring route in run S11 (no
-  clock net); both are listed in `runs/s9_clipped.rst` and `runs/s11_clean.rst`.
+- Seven of the 272 spare tie nets have wiring above Metal2 in release 1.3 (six in release
+  1.2), where signal nets needed their tracks, so a later metal-only change must cut them
+  there. Release 1.2's held-wiring route rerouted 492 start signal nets in run S11 (no clock
+  net); `runs/s9_clipped.rst`, `runs/s11_clean.rst` and `runs/s13_linkfix.rst` list them.
+- Bursts longer than 9,999 words at the least gap with `rx_clk` 100 ppm fast bring more
+  words than one read a cycle can take, so the FIFO fills (design review row L4). The bench
+  sends one 65,536-word burst alone at that offset, and a run of such bursts is not
+  simulated.
+- In release 1.3 the registers `ending` and `single` of `frame_rx` and the gates that only
+  fed them stay in the layout with no functional load, in their scan chains.
 - Release 1.1 itself keeps the 15-load scan-enable net; its sign-off passed it.
+- Run S13 rebuilt releases 1.1 and 1.2 on a replaced machine, and its databases were not
+  compared file by file with S11's, which this machine no longer holds; release 1.2's route
+  report equals S11's, and release 1.3's figures are within 7 ps and 0.01 mW of S11's.
 - S11's base stages were not compared file by file with run S8's database, which this
   machine no longer holds; the ECO's picks, the island list and every root's clock arrival
   equal S9's to 1 ps.
-- CI checks release 1.2's patched sources and runs the frozen bench of releases 1.0 and
-  1.1 beside them. It took 24 min 25 s on a clean clone of c6c00ea and 23 min 38 s on
-  a9b8669, each beside a 7-thread run (18 min 51 s on 67a6d02 without the frozen bench,
-  also beside one), and was not timed on an idle machine. Timing-driven
+- CI checks release 1.3's patched sources and runs the frozen bench of releases 1.0 and
+  1.1 beside them. It took 22 min 51 s on a clean clone of 9b39780 and 24 min 16 s on 84bab07,
+  each beside a 7-thread run, and was not timed on an idle machine. Timing-driven
   global placement of the 45,000-cell netlist takes most of it, and a faster placement
   would no longer be the one that the flow builds.
 - The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
   the 5% derate, so the output link is timed from the netlist and SPEF at the hand-off.
-- Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw) stay
-  listed in `tb/README.rst`, each with the reason that no pin shows it.
+- Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw, in
+  releases 1.2 and 1.3) stay listed in `tb/README.rst`, each with the reason that no pin
+  shows it.
 - The bench models of the three SRAM sizes (`tb/rm_*_model.sv`) repeat one another: the
   sign-off configurations list one model file for each macro, under the kit's module name,
   and the 1024x64 model is also changed by `eco/clipped.patch`, so they were not merged
   into one parameterized model.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with the read-pace repair of `frame_rx`, made as a metal-only
+change on release 1.2's routed database. Its RTL, model, vectors and bench are release
+1.2's patched copy with `eco/linkfix.patch` applied, and its targets are the locked limits
+plus the goals of the specification's "Layout of release 1.3". To rebuild it in a fresh
+clone:
+
+    make linkfix THREADS=14
+    make linkfix_signoff SIGNOFF_ARGS=--release THREADS=14
+    signoff run signoff/cryolite_sbe_linkfix.toml --release -j 14 --out build/signoff_linkfix_release
+
+`make linkfix` builds releases 1.1 and 1.2 first where their stages are not current (2 h
+35 min in run S13, release 1.1's stages at 7 threads), then the patched synthesis and the
+ECO stages (12 min). The sign-off took 61 min with the views and the project's own scripts
+(S13). Figures in this table come from S13, whose release 1.3 stages ran at commit ebdebce
+(record committed as 84bab07); every limit of release 1.1's table holds as well.
+
+| target | required | measured | from |
+|---|---|---|---|
+| function | reads keep pace with the link at the least gap, `rx_clk` within 100 ppm; bench, coverage and mutants as for 1.0 | 12 of 12 runs (the errors run with 100 one-word bursts at equal clocks, 60,000 two-word bursts at 100 ppm fast, 2,000 into the last free buffer at 1% fast and a 65,536-word burst, each then a good frame), lines 100% and branches 98.7%, 28 of 30 and 17 of 20 | run S13 |
+| cells | none added, removed, resized or moved; base layers and clock tree frozen | 0, 0, 0 and 0; 3 spare cells in use; 11 nets rerouted; frozen check 7 of 7 | run S13 |
+| spare islands | every logic cell within 150 um, mix of 12 | 68 islands, farthest cell 147.1 um, 3 spares in use | run S13, `eco/islands.py` |
+| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.301 ns | run S13 |
+| hold | met in every mode at every corner | met, WNS +0.062 ns (fast) | run S13 |
+| port-register skew | within 0.5 ns | 0.311 ns | run S13 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock, reset and scan-enable nets | met (electrical 28 of 28), no changed net over fanout 8 | run S13 |
+| clock power | at most 14.10 mW | 13.829 mW | run S13 |
+| virus power | at most 127.9 mW | 125.42 mW | run S13 |
+| static IR drop | 2% per rail at 1.25 x | VDD 0.599%, VSS 0.549% | run S13 |
+| scan | 8 chains within 2% | 601 to 610 flops, shift simulation passes | run S13 |
+| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S13 |
+| CI | about 20 minutes | 24 min 16 s on a clean clone of 84bab07 and 22 min 51 s on 9b39780, each beside a 7-thread run, all 8 checks passing | `.ci/run` at 8 threads, empty HOME |
 
 ## Release 1.2
 
@@ -236,6 +289,9 @@ the flow platform in `$FLOW_HOME`.
 | `make clipped_src` | release 1.2's sources: a copy of the frozen RTL, model, vectors and bench with `eco/clipped.patch` applied, in `build/clipped/src` |
 | `make clipped` | release 1.2's layout: the base flow to release 1.1's final database if needed, then the patched synthesis and the ECO stages of `eco/` to `build/clipped/6_final.gds` |
 | `make clipped_signoff` | release 1.2's layout and views, every sign-off check of `signoff/cryolite_sbe_clipped.toml` and the project's own scripts (`SIGNOFF_ARGS` as for `make signoff`) |
+| `make linkfix_src` | release 1.3's sources: a copy of release 1.2's with `eco/linkfix.patch` applied, in `build/linkfix/src` |
+| `make linkfix` | release 1.3's layout: release 1.2's if needed, then the patched synthesis and the metal-only change of `eco/linkfix.tcl` to `build/linkfix/6_final.gds` |
+| `make linkfix_signoff` | release 1.3's layout and views, every sign-off check of `signoff/cryolite_sbe_linkfix.toml` and the project's own scripts (`SIGNOFF_ARGS` as for `make signoff`) |
 | `make bench` | the frozen bench of releases 1.0 and 1.1 on the frozen RTL |
 | `make clock_report` | clock power by root, buffers, insertion delay and clock wire per layer of the final database, held to `signoff/clock_budget.tcl` (run by `make signoff`) |
 | `bash tests/bad_inputs.sh` | each own sign-off script on a bad input made from a finished build and its sign-off run |
