@@ -105,61 +105,47 @@ expect_fail clock_budget "clock budget failed: pipeline power OVER" \
 # SPARE ISLANDS
 # The spare database without island 01, at the west end of the south strip, which leaves
 # the cells in the south-west corner of the core beyond 150 um of every island.
-cat > "$work/drop_island.py" <<'EOF'
+# Island 01 removed, or every input of island 02's spares on its first tie cell, which then
+# holds more than eight
+cat > "$work/spoil_spares.py" <<'EOF'
 import sys
 
 import odb
 
+kind, database_in, database_out = sys.argv[1:]
 database = odb.dbDatabase.create()
-odb.read_db(database, sys.argv[1])
+odb.read_db(database, database_in)
 block = database.getChip().getBlock()
-cells = [inst for inst in block.getInsts() if inst.getName().startswith("spare_01_")]
-nets = [net for net in block.getNets() if net.getName().startswith("spare_01_")]
+prefix = "spare_01_" if kind == "drop" else "spare_02_"
+cells = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
 if not cells:
-    sys.exit("no island 01 in the spare database")
+    sys.exit(f"no cells {prefix}* in the spare database")
+tie = block.findNet("spare_02_tie_0_lo")
 for inst in cells:
     inst.setDoNotTouch(False)
-    odb.dbInst.destroy(inst)
-for net in nets:
-    odb.dbNet.destroy(net)
-odb.write_db(database, sys.argv[2])
-EOF
-if ! openroad -no_init -no_splash -exit -python "$work/drop_island.py" "$spares" "$work/spares_without_01.odb" \
-        > "$work/drop_island.log" 2>&1; then
-    echo "bad inputs: island 01 was not removed (log $work/drop_island.log)"
-    exit 1
-fi
-expect_fail spare_islands "logic cells beyond 150 um of every island" \
-    openroad -no_init -no_splash -exit -python eco/islands.py "$work/spares_without_01.odb" "$work/islands.csv"
-
-# Every input of island 02's spares on its first tie cell, which then holds more than eight
-cat > "$work/load_tie.py" <<'EOF'
-import sys
-
-import odb
-
-database = odb.dbDatabase.create()
-odb.read_db(database, sys.argv[1])
-block = database.getChip().getBlock()
-tie = block.findNet("spare_02_tie_0_lo")
-if tie is None:
-    sys.exit("no tie net spare_02_tie_0_lo in the spare database")
-for inst in block.getInsts():
-    if inst.getName().startswith("spare_02_") and "_tie_" not in inst.getName():
-        inst.setDoNotTouch(False)
+    if kind == "drop":
+        odb.dbInst.destroy(inst)
+    elif "_tie_" not in inst.getName():
         for iterm in inst.getITerms():
             if iterm.isInputSignal():
                 iterm.disconnect()
                 iterm.connect(tie)
-odb.write_db(database, sys.argv[2])
+if kind == "drop":
+    for net in [net for net in block.getNets() if net.getName().startswith(prefix)]:
+        odb.dbNet.destroy(net)
+odb.write_db(database, database_out)
 EOF
-if ! openroad -no_init -no_splash -exit -python "$work/load_tie.py" "$spares" "$work/spares_tie_overloaded.odb" \
-        > "$work/load_tie.log" 2>&1; then
-    echo "bad inputs: island 02's tie was not loaded (log $work/load_tie.log)"
-    exit 1
-fi
+for kind in drop load; do
+    if ! openroad -no_init -no_splash -exit -python "$work/spoil_spares.py" $kind "$spares" "$work/spares_$kind.odb" \
+            > "$work/spoil_spares_$kind.log" 2>&1; then
+        echo "bad inputs: the spare database was not changed ($kind, log $work/spoil_spares_$kind.log)"
+        exit 1
+    fi
+done
+expect_fail spare_islands "logic cells beyond 150 um of every island" \
+    openroad -no_init -no_splash -exit -python eco/islands.py "$work/spares_drop.odb" "$work/islands.csv"
 expect_fail spare_tie_loads "spare_02_tie_0 holds" \
-    openroad -no_init -no_splash -exit -python eco/islands.py "$work/spares_tie_overloaded.odb" "$work/islands_tie.csv"
+    openroad -no_init -no_splash -exit -python eco/islands.py "$work/spares_load.odb" "$work/islands_tie.csv"
 
 # FOUR-STATE RESET
 # $1 case name, $2 the reset assignment in rtl/regs.sv, $3 its replacement
