@@ -115,6 +115,10 @@ The four releases and their commands are below.
 - Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw, in
   releases 1.2 and 1.3) stay listed in `tb/README.rst`, each with the reason that no pin
   shows it.
+- `eco/linkfix.mk` repeats the finishing, GDS, view and sign-off targets of
+  `eco/layout.mk` for its own folders. They stay apart because the stage hashes include
+  the stage commands, so a shared macro would have to expand release 1.2's commands exactly
+  to keep its stages current.
 - The bench models of the three SRAM sizes (`tb/rm_*_model.sv`) repeat one another: the
   sign-off configurations list one model file for each macro, under the kit's module name,
   and the 1024x64 model is also changed by `eco/clipped.patch`, so they were not merged
