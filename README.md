@@ -106,8 +106,8 @@ The four releases and their commands are below.
   machine no longer holds; the ECO's picks, the island list and every root's clock arrival
   equal S9's to 1 ps.
 - CI checks release 1.3's patched sources and runs the frozen bench of releases 1.0 and
-  1.1 beside them. It took 22 min 51 s on a clean clone of 9b39780 and 24 min 16 s on 84bab07,
-  each beside a 7-thread run, and was not timed on an idle machine. Timing-driven
+  1.1 beside them. It took 22 min 10 s on a clean clone of 009f8eb with no other run on the
+  machine, and 22 min 51 s on 9b39780 and 24 min 16 s on 84bab07, each beside a 7-thread run. Timing-driven
   global placement of the 45,000-cell netlist takes most of it, and a faster placement
   would no longer be the one that the flow builds.
 - The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
@@ -156,7 +156,7 @@ ECO stages (12 min). The sign-off took 61 min with the views and the project's o
 | static IR drop | 2% per rail at 1.25 x | VDD 0.599%, VSS 0.549% | run S13 |
 | scan | 8 chains within 2% | 601 to 610 flops, shift simulation passes | run S13 |
 | DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S13 |
-| CI | about 20 minutes | 24 min 16 s on a clean clone of 84bab07 and 22 min 51 s on 9b39780, each beside a 7-thread run, all 8 checks passing | `.ci/run` at 8 threads, empty HOME |
+| CI | about 20 minutes | 22 min 10 s on a clean clone of 009f8eb alone on the machine; 24 min 16 s on 84bab07 and 22 min 51 s on 9b39780, each beside a 7-thread run; all 8 checks passing | `.ci/run` at 8 threads, empty HOME |
 
 ## Release 1.2
 
