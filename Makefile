@@ -133,3 +133,6 @@ include eco/layout.mk
 
 # RELEASE 1.3
 include eco/linkfix.mk
+
+# RELEASE 1.4
+include eco/burstcap.mk

@@ -9,7 +9,8 @@ sources and a clean rebuild of release 1.0. Rows E1 to E9 come from readings of 
 1.2 ECO plan against the released sources (E1 to E5 on release 1.1, E6 to E8 from the same
 change planned on release 1.0), and rows E10 and E11 from the ECO's trial runs H1 and H2.
 Rows L1 to L4 come from a report of frames lost by release 1.2's link receiver and from the
-bench runs of its repair in release 1.3.
+bench runs of its repair in release 1.3, and row L4's fix from a report of a frame lost
+after long bursts by release 1.3.
 The last column names the bench run (``+test=...``) or flow step that covers the row.
 
 .. list-table::
@@ -288,9 +289,15 @@ The last column names the bench run (``+test=...``) or flow step that covers the
        FB0.
    * - L4
      - Bursts longer than 9,999 words at the least gap with ``rx_clk`` 100 ppm fast bring
-       more words than one read a cycle can take, so the FIFO fills whatever the read side
-       does.
-     - low
-     - Not changed. The specification states the limit. Such bursts already fail framing.
-     - ``test=errors`` sends one 65,536-word burst at 100 ppm fast, which the FIFO absorbs;
-       a run of such bursts is not simulated.
+       more words than one read a cycle can take, so the FIFO fills and discards one word
+       in every 10,000. A discarded end word leaves ``frame_rx`` in its burst until the next
+       start word, which closes it, and that start word's burst is dropped, even a good
+       frame long after (three 65,536-word bursts, one of about 11,000 words, 3,000 idle
+       cycles and a good frame: FRAMES_IN +0, DROPPED +1).
+     - high
+     - ``link_rx`` writes only the first 2,049 words and the end word of a burst longer than
+       2,050 words, so it still fails framing, no burst brings more than 2,050 words, and
+       the FIFO cannot fill with ``rx_clk`` within 100 ppm of ``clk``.
+     - ``test=errors``: long bursts at the least gap at 100 ppm fast, then a burst whose end
+       word falls where release 1.3 discards it, over a sweep of its length, then a pause
+       and a good frame.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model tests, lock, design, bench, coverage and mutants on release 1.3's RTL, the
+# Landing checks: model tests, lock, design, bench, coverage and mutants on release 1.4's RTL, the
 # bench of releases 1.0 and 1.1 on the frozen RTL, the flow through global placement, early
 # sign-off of the placed database and the floorplan targets.
 set -uo pipefail
@@ -36,15 +36,15 @@ finish() {
 # RTL CHECKS BESIDE THE FLOW
 # The simulations and the flow through placement run side by side, the flow on most cores.
 sim_threads=$(( threads > 4 ? threads / 2 : 2 ))
-# The function checks run on release 1.3, the patched copy of release 1.2's sources. The
+# The function checks run on release 1.4, the patched copy of release 1.3's sources. The
 # bench of releases 1.0 and 1.1 runs too (as make bench), on two threads: it takes about two
 # minutes beside the placement, and it is the only run of the frozen RTL.
-start linkfix_src make linkfix_src
-finish linkfix_src
-start model bash -c "python3 -m pytest -q model && python3 -m pytest -q build/linkfix/src/model"
-start function bash -c "signoff run signoff/cryolite_sbe_linkfix.toml --only lock,design,bench,coverage,mutants --out $build/function -j $sim_threads | tee $build/function_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/function_signoff.log"
+start burstcap_src make burstcap_src
+finish burstcap_src
+start model bash -c "python3 -m pytest -q model && python3 -m pytest -q build/burstcap/src/model"
+start function bash -c "signoff run signoff/cryolite_sbe_burstcap.toml --only lock,design,bench,coverage,mutants --out $build/function -j $sim_threads | tee $build/function_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/function_signoff.log"
 start base_bench bash -c "signoff run signoff/cryolite_sbe.toml --only lock,design,bench --out $build/base_bench -j 2 | tee $build/base_bench_signoff.log; grep -q 'SIGNOFF PARTIAL' $build/base_bench_signoff.log"
-start xprop env BUILD=$build/xprop DESIGN=build/linkfix/src/design.json bash scripts/xprop_sim.sh
+start xprop env BUILD=$build/xprop DESIGN=build/burstcap/src/design.json bash scripts/xprop_sim.sh
 start flow make place BUILD=$build/flow THREADS=$threads
 for name in model function base_bench xprop flow; do
     finish $name
