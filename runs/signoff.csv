@@ -23,6 +23,31 @@ cryolite_sbe,setup_slack_ns,0.30016
 cryolite_sbe,synth_cells,44811
 cryolite_sbe,timed_endpoints,37594
 cryolite_sbe,wire_length_um,3.56367e+06
+cryolite_sbe_burstcap,bench_clipped_pixels,2605
+cryolite_sbe_burstcap,bench_cycles,23114
+cryolite_sbe_burstcap,bench_frame_rate_khz,45.005
+cryolite_sbe_burstcap,bench_latency_cycles,2115
+cryolite_sbe_burstcap,bench_steady_end_ns,173745
+cryolite_sbe_burstcap,bench_steady_start_ns,84865
+cryolite_sbe_burstcap,bench_window_cal_writes,26
+cryolite_sbe_burstcap,bench_window_coefficient_bits_toggled,120
+cryolite_sbe_burstcap,bench_window_frame_rate_khz,45.005
+cryolite_sbe_burstcap,bench_window_rx_valid_percent,92.7
+cryolite_sbe_burstcap,bench_window_tx_valid_percent,92.2
+cryolite_sbe_burstcap,cell_area_um2,716634
+cryolite_sbe_burstcap,core_area_um2,4.105e+06
+cryolite_sbe_burstcap,die_area_um2,7.57262e+06
+cryolite_sbe_burstcap,excepted_endpoints,1036
+cryolite_sbe_burstcap,exceptions,28
+cryolite_sbe_burstcap,hold_slack_ns,0.062317
+cryolite_sbe_burstcap,max_delays_ns,10
+cryolite_sbe_burstcap,multicycles,3
+cryolite_sbe_burstcap,period_ns,10
+cryolite_sbe_burstcap,power_mw,125.503
+cryolite_sbe_burstcap,setup_slack_ns,0.301271
+cryolite_sbe_burstcap,synth_cells,45462
+cryolite_sbe_burstcap,timed_endpoints,37797
+cryolite_sbe_burstcap,wire_length_um,3.5836e+06
 cryolite_sbe_clipped,bench_clipped_pixels,2605
 cryolite_sbe_clipped,bench_cycles,23114
 cryolite_sbe_clipped,bench_frame_rate_khz,45.005
