@@ -307,3 +307,23 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router and kit deck)
      - 715,385
      - ``s13_linkfix.rst``
+   * - S15
+     - working checkout at 44df653, S13's releases 1.1 to 1.3
+     - record run of release 1.4 (``make burstcap_signoff --record`` PASS, 30 checks, lock among them; own scripts pass)
+     - +0.301
+     - 0.000
+     - +0.062
+     - 0
+     - 0 (router and kit deck)
+     - 716,634
+     - ``s15_burstcap.rst``
+   * - S16
+     - S15's layout, checkout at c6cf0b2
+     - release run (``SIGNOFF PASS``, 31 checks, lock and record among them)
+     - +0.301
+     - 0.000
+     - +0.062
+     - 0
+     - 0 (router and kit deck)
+     - 716,634
+     - ``s15_burstcap.rst``

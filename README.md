@@ -8,15 +8,34 @@ integrals per pixel leave on a 16-bit link to the module FPGA. Control, calibrat
 and memory test run over SPI. The chip is one flat level, `cryolite_sbe`, with its pad ring
 of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
-![Layout of run S13 (release 1.3): the spare cells in use and the registers of the change red, spare islands green](runs/layout_s13.png)
+![Layout of run S15 (release 1.4): the 61 cells of the burst length cap red at the west end of band U, spare islands green](runs/layout_s15.png)
 
 ## Status
+
+Release 1.4 caps each burst that the link receiver writes to its FIFO at 2,050 words:
+`link_rx` counts the words of a burst and writes only the first 2,049 and the end word of
+a longer one, which therefore still fails framing once. No burst then brings more words
+than the read side takes in the burst and its idle cycle, so the FIFO cannot fill with
+`rx_clk` within 100 ppm of `clk`, whatever the bursts' lengths (the specification's "Link
+receiver and framing"). In release 1.3 bursts longer than 9,999 words at the least gap
+filled it, and a discarded end word cost a later good frame (design review row L4,
+`runs/s15_burstcap.rst`). The change is a patch on release 1.3's sources
+(`eco/burstcap.patch`) and an ECO on release 1.3's routed layout that adds 61 cells beside
+the link receiver's hold stage and moves two pins, with no start cell moved, removed or
+resized (the specification's "Layout of release 1.4"). Run S15, in the working checkout at
+commit 44df653 on S13's releases 1.1 to 1.3, built release 1.4 and wrote its record (`make
+burstcap_signoff SIGNOFF_ARGS=--record`): `SIGNOFF PASS` with 30 checks, the lock among
+them, and the project's own scripts 6 of 6. The release run S16, `signoff run --release`
+at commit c6cf0b2 on S15's layout, gave `SIGNOFF PASS` with 31 checks, the lock and the
+record (27 of 27) among them, and the same figures. Release 1.4 is **signed off** by S15
+and S16. Setup, hold and port skew stayed within 1 ps of release 1.3, clock power rose by
+0.02 mW and chip power by 0.08 mW.
 
 Release 1.3 repairs the link receiver's FIFO read side, which paused after every taken
 burst and so fell behind the link on short bursts at the least gap, losing words and the
 good frame after them (design review rows L1 to L4, `runs/s13_linkfix.rst`). `frame_rx`
 now reads in every cycle in which the FIFO is not empty, and `rx_clk` may be 100 ppm
-faster or slower than `clk` for bursts of up to 9,999 words (the specification's "Link
+faster or slower than `clk` for bursts of up to 9,999 words, a bound that release 1.4 lifts (the specification's "Link
 receiver and framing"). The change is a patch on release 1.2's sources
 (`eco/linkfix.patch`) and a metal-only change on release 1.2's routed layout: three spare
 cells of island 43 and three moved pins, with no cell added, removed, resized or moved
@@ -37,10 +56,16 @@ of S9 27 of 27) and the release run S12 (31 checks, the lock among them). Releas
 clock trees from a plan on release 1.0's frozen RTL and placement, which took the clock
 network from 38.6 to 13.8 mW and the chip from 150.7 to 125.3 mW at the virus load
 (`runs/t1_clock_tree.rst`, `runs/s8_release.rst`). Release 1.0 stays signed off by run S5.
-The four releases and their commands are below.
+The five releases and their commands are below.
 
 ### Closed
 
+- Release 1.4: the burst length cap of `link_rx` as a patch on release 1.3's sources
+  (`eco/burstcap.patch`, `make burstcap_src`), five new steps in the bench's errors run,
+  one of which fails on release 1.3's RTL with the reported counts, the ECO on release
+  1.3's layout (`eco/burstcap.tcl`, `make burstcap`) with the spare tie wires kept clear of
+  new cells, and the release 1.4 sign-off configuration. Design review row L4 is closed by
+  it.
 - Release 1.3: the read-pace repair of `frame_rx` as a patch on release 1.2's sources
   (`eco/linkfix.patch`, `make linkfix_src`), four new steps in the bench's errors run that
   fail on release 1.2's RTL, the metal-only layout change on spare cells (`eco/linkfix.tcl`,
@@ -80,7 +105,7 @@ The four releases and their commands are below.
 - Each of the project's own sign-off scripts fails on a bad input (`tests/bad_inputs.sh`,
   7 of 7 caught on the S8 and S9 builds and on S11's ECO and base builds, the clock budget
   and the island check among them; 8 of 8 on S13's release 1.3 build, with a second island
-  case that loads one tie cell with 27 inputs).
+  case that loads one tie cell with 27 inputs; 8 of 8 on S15's release 1.4 build).
 - Release 1.2 from a clean clone with an empty build folder (run S11), with release 1.1's
   base stages pinned to 7 threads as S7 and S8 ran them.
 - Release 1.1's scan-enable net of the clock gates (`net11331`, 15 loads) is split by one
@@ -88,16 +113,26 @@ The four releases and their commands are below.
 
 ### Open
 
-- Seven of the 272 spare tie nets have wiring above Metal2 in release 1.3 (six in release
-  1.2), where signal nets needed their tracks, so a later metal-only change must cut them
+- Seven of the 272 spare tie nets have wiring above Metal2 in releases 1.3 and 1.4 (six in
+  release 1.2), where signal nets needed their tracks, so a later metal-only change must cut them
   there. Release 1.2's held-wiring route rerouted 492 start signal nets in run S11 (no clock
   net); `runs/s9_clipped.rst`, `runs/s11_clean.rst` and `runs/s13_linkfix.rst` list them.
-- Bursts longer than 9,999 words at the least gap with `rx_clk` 100 ppm fast bring more
-  words than one read a cycle can take, so the FIFO fills (design review row L4). The bench
-  sends one 65,536-word burst alone at that offset, and a run of such bursts is not
-  simulated.
-- In release 1.3 the registers `ending` and `single` of `frame_rx` and the gates that only
-  fed them stay in the layout with no functional load, in their scan chains.
+- The bench's sweep of the long-burst case puts the end word on the write that a full FIFO
+  loses and on one `rx_clk` edge either side; a netlist or simulator that moved that write
+  by two edges would not show release 1.3's fault. From the pins the bench cannot show that
+  the FIFO never fills, only that every burst fails framing once and the frame after it is
+  received.
+- With `rx_clk` further than 100 ppm from `clk` the FIFO can still fill and discard words
+  with their marks; the errors run's 1% fast overrun step accepts either outcome for the
+  frame after it.
+- `eco/burstcap.tcl` repeats the edit, clock-tree, scan-splice and chain-report procedures
+  of `eco/clipped.tcl` and the wire walk of `eco/clock_blockages.tcl`, and `eco/burstcap.mk`
+  repeats the targets of `eco/linkfix.mk`. Those files are inputs of release 1.2's and
+  1.3's stage hashes, so they were not changed to share code.
+- Release 1.4 was built in the working checkout on S13's releases 1.1 to 1.3 (run S15), not
+  from a clean clone.
+- In releases 1.3 and 1.4 the registers `ending` and `single` of `frame_rx` and the gates
+  that only fed them stay in the layout with no functional load, in their scan chains.
 - Release 1.1 itself keeps the 15-load scan-enable net; its sign-off passed it.
 - Run S13 rebuilt releases 1.1 and 1.2 on a replaced machine, and its databases were not
   compared file by file with S11's, which this machine no longer holds; release 1.2's route
@@ -105,15 +140,14 @@ The four releases and their commands are below.
 - S11's base stages were not compared file by file with run S8's database, which this
   machine no longer holds; the ECO's picks, the island list and every root's clock arrival
   equal S9's to 1 ps.
-- CI checks release 1.3's patched sources and runs the frozen bench of releases 1.0 and
-  1.1 beside them. It took 22 min 10 s on a clean clone of 009f8eb with no other run on the
-  machine, and 22 min 51 s on 9b39780 and 24 min 16 s on 84bab07, each beside a 7-thread run. Timing-driven
+- CI checks release 1.4's patched sources and runs the frozen bench of releases 1.0 and
+  1.1 beside them. It took 18 min 57 s on a clean clone of c6cf0b2 beside the 7-thread release run S16, and 22 min 10 s on a clean clone of 009f8eb (release 1.3) with no other run on the machine. Timing-driven
   global placement of the 45,000-cell netlist takes most of it, and a faster placement
   would no longer be the one that the flow builds.
 - The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
   the 5% derate, so the output link is timed from the netlist and SPEF at the hand-off.
 - Mutants that the bench leaves alive (2 of 30 and 3 of 20 in the default draw, in
-  releases 1.2 and 1.3) stay listed in `tb/README.rst`, each with the reason that no pin
+  releases 1.2 to 1.4) stay listed in `tb/README.rst`, each with the reason that no pin
   shows it.
 - `eco/linkfix.mk` repeats the finishing, GDS, view and sign-off targets of
   `eco/layout.mk` for its own folders. They stay apart because the stage hashes include
@@ -123,6 +157,40 @@ The four releases and their commands are below.
   sign-off configurations list one model file for each macro, under the kit's module name,
   and the 1024x64 model is also changed by `eco/clipped.patch`, so they were not merged
   into one parameterized model.
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with the burst length cap of `link_rx`, made as an ECO on
+release 1.3's routed database. Its RTL, model, vectors and bench are release 1.3's patched
+copy with `eco/burstcap.patch` applied, and its targets are the locked limits plus the
+goals of the specification's "Layout of release 1.4". To rebuild it in a fresh clone:
+
+    make burstcap THREADS=8
+    make burstcap_signoff SIGNOFF_ARGS=--release THREADS=14
+    signoff run signoff/cryolite_sbe_burstcap.toml --release -j 14 --out build/signoff_burstcap_release
+
+`make burstcap` builds releases 1.1 to 1.3 first where their stages are not current (about
+2 h 50 min in run S13), then the patched synthesis and the ECO stages (about 30 min at 8
+threads in S15, 20 of them in the held-wiring route). The sign-off took 59 min with the
+views and the project's own scripts (S15). Figures in this table come from S15, whose
+release 1.4 stages ran at commit 44df653 (record committed as c6cf0b2); every limit of
+release 1.1's table holds as well.
+
+| target | required | measured | from |
+|---|---|---|---|
+| function | no burst loses its end word and a good frame after long bursts is received, `rx_clk` within 100 ppm; bench, coverage and mutants as for 1.0 | 12 of 12 runs (the errors run adds 20 bursts of 2,051 words, three of 65,536 words and three points of three 65,536-word bursts and a fourth ending on the write that release 1.3 loses, each then a good frame; it fails 4 checks on release 1.3's RTL), lines 100% and branches 98.7%, 28 of 30 and 17 of 20, gate simulation 24 of 24 | run S15 |
+| cells | 61 added, none removed, resized or moved | 61, 0, 0 and 0; 91 nets rerouted; frozen check 5 of 5 | run S15 |
+| spare islands | every logic cell within 150 um, mix of 12 | 68 islands, farthest cell 147.1 um, 3 spares in use | run S15, `eco/islands.py` |
+| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.301 ns | run S15 |
+| hold | met in every mode at every corner | met, WNS +0.062 ns (fast) | run S15 |
+| port-register skew | within 0.5 ns | 0.312 ns | run S15 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock, reset and scan-enable nets | met (electrical 28 of 28), no net of a new cell and no changed net over fanout 8 | run S15 |
+| clock power | at most 14.10 mW | 13.849 mW | run S15 |
+| virus power | at most 127.9 mW | 125.50 mW | run S15 |
+| static IR drop | 2% per rail at 1.25 x | VDD 0.600%, VSS 0.549% | run S15 |
+| scan | 8 chains within 2% | 601 to 610 flops, shift simulation passes | run S15 |
+| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S15 |
+| CI | about 20 minutes | 18 min 57 s on a clean clone of c6cf0b2 beside the 7-thread release run S16, all 8 checks passing | `.ci/run` at 8 threads, empty HOME |
 
 ## Release 1.3
 
@@ -140,7 +208,9 @@ clone:
 35 min in run S13, release 1.1's stages at 7 threads), then the patched synthesis and the
 ECO stages (12 min). The sign-off took 61 min with the views and the project's own scripts
 (S13). Figures in this table come from S13, whose release 1.3 stages ran at commit ebdebce
-(record committed as 84bab07); every limit of release 1.1's table holds as well.
+(record committed as 84bab07); every limit of release 1.1's table holds as well. CI ran
+release 1.3's function checks up to commit a4b5fde; from 44df653 on it runs release 1.4's,
+and release 1.3's stay runnable with `signoff run signoff/cryolite_sbe_linkfix.toml`.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -296,6 +366,9 @@ the flow platform in `$FLOW_HOME`.
 | `make linkfix_src` | release 1.3's sources: a copy of release 1.2's with `eco/linkfix.patch` applied, in `build/linkfix/src` |
 | `make linkfix` | release 1.3's layout: release 1.2's if needed, then the patched synthesis and the metal-only change of `eco/linkfix.tcl` to `build/linkfix/6_final.gds` |
 | `make linkfix_signoff` | release 1.3's layout and views, every sign-off check of `signoff/cryolite_sbe_linkfix.toml` and the project's own scripts (`SIGNOFF_ARGS` as for `make signoff`) |
+| `make burstcap_src` | release 1.4's sources: a copy of release 1.3's with `eco/burstcap.patch` applied, in `build/burstcap/src` |
+| `make burstcap` | release 1.4's layout: release 1.3's if needed, then the patched synthesis and the ECO of `eco/burstcap.tcl` to `build/burstcap/6_final.gds` |
+| `make burstcap_signoff` | release 1.4's layout and views, every sign-off check of `signoff/cryolite_sbe_burstcap.toml` and the project's own scripts (`SIGNOFF_ARGS` as for `make signoff`) |
 | `make bench` | the frozen bench of releases 1.0 and 1.1 on the frozen RTL |
 | `make clock_report` | clock power by root, buffers, insertion delay and clock wire per layer of the final database, held to `signoff/clock_budget.tcl` (run by `make signoff`) |
 | `bash tests/bad_inputs.sh` | each own sign-off script on a bad input made from a finished build and its sign-off run |
