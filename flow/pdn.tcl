@@ -32,8 +32,12 @@ set tm1_width 4.0
 set tm2_width 6.0
 
 # CORE GRID
+# The two ring lines of each layer are 10 um wide and run the length of the core side, so
+# they stand 5 um apart: the kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than
+# 5 um over a run of more than 50 um. TopMetal1 takes the same spacing to keep the corners
+# square.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $mesh_pitch \

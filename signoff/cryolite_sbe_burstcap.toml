@@ -107,9 +107,11 @@ reason = "the 30 mA output pads' Liberty limits (2.6 pF at the slow corner) lie 
 
 # DECKS
 # The kit's extra rules take over an hour on this die, and a release of over 10,000 cells
-# leaves them out too, so they are left out here as well; each run's notes say so.
+# leaves them out too, so they are left out here as well; each run's notes say so. The
+# kit's recommended rule TM2.bR, which neither rule set checks, runs as an own deck.
 [decks]
 extra_rules = false
+own = ["signoff/decks/recommended.drc"]
 
 # LAYOUT
 # Release 1.4 is an ECO on release 1.3's routed database (eco/burstcap.mk), and the patched

@@ -173,5 +173,32 @@ xprop_case xprop_tx_clk_on "            tx_clk_on <= 1'b1;" "            tx_clk_
 # The irq register keeps its value through reset: irq is unknown while rst_n is low.
 xprop_case xprop_irq "            irq <= 1'b0;" "            irq <= irq;"
 
+# KIT RECOMMENDED RULES
+# The own deck of the drc check on a layout of two TopMetal2 lines 10 um wide, 3 um apart
+# over a run of 100 um. The deck writes markers and exits 0, as the sign-off reads them from
+# its report, so the case counts the report's items.
+recommended_case() {
+    local gds=$work/recommended/two_lines.gds
+    mkdir -p "$work/recommended"
+    "${PYTHON_EXE:-python3}" - "$gds" <<'EOF_GDS' || return 1
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("two_lines")
+topmetal2 = layout.layer(134, 0)
+top.shapes(topmetal2).insert(db.DBox(0, 0, 100, 10))
+top.shapes(topmetal2).insert(db.DBox(0, 13, 100, 23))
+layout.write(sys.argv[1])
+EOF_GDS
+    klayout -b -r signoff/decks/recommended.drc -rd input="$gds" -rd top_cell=two_lines \
+        -rd report="$work/recommended/two_lines.lyrdb" || return 1
+    local markers
+    markers=$(grep -c "<category>'\?TM2.bR'\?</category>" "$work/recommended/two_lines.lyrdb")
+    echo "TM2.bR markers: $markers"
+    [ "$markers" -eq 0 ]
+}
+expect_fail recommended_deck "TM2.bR markers: [1-9]" recommended_case
+
 echo "bad inputs: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
