@@ -327,3 +327,23 @@ unless a record says otherwise; area is the standard-cell area (SRAMs and pads a
      - 0 (router and kit deck)
      - 716,634
      - ``s15_burstcap.rst``
+   * - S17
+     - checkout laid anew at 790a2eb, empty build folder (core ring 5 um apart)
+     - record run of release 1.4 in a second checkout (``SIGNOFF PASS``, 30 checks; own scripts pass; record not committed)
+     - +0.371
+     - 0.000
+     - +0.071
+     - 0
+     - 0 (router, kit deck and own deck)
+     - 716,750
+     - ``s17_ring.rst``
+   * - S18
+     - S17's layout, checkout at 790a2eb
+     - release run (``SIGNOFF PASS``, 31 checks, lock and record among them)
+     - +0.371
+     - 0.000
+     - +0.071
+     - 0
+     - 0 (router, kit deck and own deck)
+     - 716,750
+     - ``s17_ring.rst``

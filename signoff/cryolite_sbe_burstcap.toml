@@ -108,7 +108,8 @@ reason = "the 30 mA output pads' Liberty limits (2.6 pF at the slow corner) lie 
 # DECKS
 # The kit's extra rules take over an hour on this die, and a release of over 10,000 cells
 # leaves them out too, so they are left out here as well; each run's notes say so. The
-# kit's recommended rule TM2.bR, which neither rule set checks, runs as an own deck.
+# kit's recommended rule TM2.bR runs again as an own deck without shielding, since the
+# kit's deck checks it with shielding and marks nothing beside a wide line.
 [decks]
 extra_rules = false
 own = ["signoff/decks/recommended.drc"]

@@ -178,7 +178,8 @@ xprop_case xprop_irq "            irq <= 1'b0;" "            irq <= irq;"
 # over a run of 100 um. The deck writes markers and exits 0, as the sign-off reads them from
 # its report, so the case counts the report's items.
 recommended_case() {
-    local gds=$work/recommended/two_lines.gds
+    # KLayout takes a relative report path from the input's folder, so both paths are whole
+    local gds=$PWD/$work/recommended/two_lines.gds report=$PWD/$work/recommended/two_lines.lyrdb
     mkdir -p "$work/recommended"
     "${PYTHON_EXE:-python3}" - "$gds" <<'EOF_GDS' || return 1
 import sys
@@ -192,9 +193,9 @@ top.shapes(topmetal2).insert(db.DBox(0, 13, 100, 23))
 layout.write(sys.argv[1])
 EOF_GDS
     klayout -b -r signoff/decks/recommended.drc -rd input="$gds" -rd top_cell=two_lines \
-        -rd report="$work/recommended/two_lines.lyrdb" || return 1
+        -rd report="$report" || return 1
     local markers
-    markers=$(grep -c "<category>'\?TM2.bR'\?</category>" "$work/recommended/two_lines.lyrdb")
+    markers=$(grep -c "<category>'\?TM2.bR'\?</category>" "$report")
     echo "TM2.bR markers: $markers"
     [ "$markers" -eq 0 ]
 }

@@ -1,14 +1,15 @@
-# The kit's recommended rule TM2.bR, which the kit's main and extra rules leave out, as an
-# own deck of the sign-off's drc check (items own/recommended/RULE).
+# The kit's recommended rule TM2.bR without shielding, as an own deck of the sign-off's drc
+# check (items own/recommended/RULE).
 #
 # TM2.bR (SG13G2 Layout Rules, 5.25 TopMetal2): the space beside a TopMetal2 line wider than
 # 5.0 um, over a parallel run of more than 50.0 um, is at least 5.0 um; shapes inside the
 # inductor layer are not checked. The three figures are read from the kit's rule values, so
 # the deck follows the kit.
 #
-# The kit's other recommended rules are not here: MIM.gR and npn13G2.bR count MIM area and
-# npn emitters, and the design draws neither; Pad.fR is broken by the kit's own bond pad
-# against its I/O cell, which the sign-off's drc check notes and does not count.
+# The sign-off's drc check runs the kit's deck with its recommended rules, TM2.bR among
+# them, but the kit checks TM2.bR with shielding, and there each wide line's own copy
+# stands between the two lines: it marks nothing even for two 10 um lines 3 um apart over
+# 100 um. This deck repeats none of the kit's other rules.
 #
 # Run by the sign-off with $input, $top_cell and $report set; on its own:
 #   klayout -b -r signoff/decks/recommended.drc -rd input=X.gds -rd top_cell=TOP -rd report=X.lyrdb
@@ -36,11 +37,9 @@ inductor = input(27, 0)
 raise 'recommended.drc: the layout has no TopMetal2' if topmetal2.is_empty?
 
 # Lines wider than the width: what survives shrinking by half the width and growing back.
-# The check runs without shielding (transparent): the wide lines are a copy of TopMetal2
-# shapes, and with shielding each copy's own edges stand between the two lines, so the
-# kit's installed deck, which checks with shielding, marks nothing even for two 10 um lines
-# 3 um apart over 100 um. No shape can stand between two lines less than 5.0 um apart, as
-# TopMetal2's least width and space add up to more, so no shielding is lost.
+# The check runs without shielding (transparent). No shape can stand between two lines
+# less than 5.0 um apart, as TopMetal2's least width and space add up to more, so no
+# shielding is lost.
 checked = topmetal2.not(inductor)
 wide = checked.sized(-(width / 2).um).sized((width / 2).um)
 near = topmetal2.sep(wide, space.um, projection_limits(run.um + 0.001.um, nil), transparent)

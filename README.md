@@ -8,9 +8,20 @@ integrals per pixel leave on a 16-bit link to the module FPGA. Control, calibrat
 and memory test run over SPI. The chip is one flat level, `cryolite_sbe`, with its pad ring
 of 81 pads and nine SRAMs, in IHP SG13G2 at 100 MHz at the slow corner.
 
-![Layout of run S15 (release 1.4): the 61 cells of the burst length cap red at the west end of band U, spare islands green](runs/layout_s15.png)
+![Layout of run S17 (release 1.4): the 61 cells of the burst length cap red at the west end of band U, spare islands green](runs/layout_s17.png)
 
 ## Status
+
+The power grid stage draws the core ring's two lines of each top metal 10 um wide and 5 um
+apart, as the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider than 5 um
+over more than 50 um (`flow/pdn.tcl`). Every sign-off configuration runs the own deck
+`signoff/decks/recommended.drc`, which checks TM2.bR without shielding; the kit's deck
+checks it with shielding and marks nothing beside a wide line, so the own deck stands in
+for it. Release 1.4 was built at commit 790a2eb from an empty build folder with this ring
+(run S17, own scripts 6 of 6) and signed off by the release run S18 (`SIGNOFF PASS`, 31
+checks, the lock and the record of S15 27 of 27 among them; own deck 0 markers), figures
+in the release 1.4 table below (`runs/s17_ring.rst`, `runs/ring_s17.png`). The paragraphs
+below give releases 1.1 to 1.4 as their own runs signed them off.
 
 Release 1.4 caps each burst that the link receiver writes to its FIFO at 2,050 words:
 `link_rx` counts the words of a burst and writes only the first 2,049 and the end word of
@@ -60,6 +71,9 @@ The five releases and their commands are below.
 
 ### Closed
 
+- The core ring meets TM2.bR: 5.00 um between the 10 um TopMetal2 lines on the south and
+  north sides (runs S17 and S18), checked by the own deck `signoff/decks/recommended.drc`
+  (0 markers on S17's GDS, 4 on the power grid stage's TopMetal2 with 3 um).
 - Release 1.4: the burst length cap of `link_rx` as a patch on release 1.3's sources
   (`eco/burstcap.patch`, `make burstcap_src`), five new steps in the bench's errors run,
   one of which fails on release 1.3's RTL with the reported counts, the ECO on release
@@ -113,8 +127,22 @@ The five releases and their commands are below.
 
 ### Open
 
-- Seven of the 272 spare tie nets have wiring above Metal2 in releases 1.3 and 1.4 (six in
-  release 1.2), where signal nets needed their tracks, so a later metal-only change must cut them
+- `cryolite_sbe:drc:rule/TM2.bR` stands in releases 1.0 to 1.3 as they were signed off
+  (runs S5, S8, S11 to S14): their core rings are 3 um apart, at (1375.92, 346.38) and
+  (1375.92, 2405.46). The current flow builds them with the 5 um ring, and those layouts
+  were not signed off again; only release 1.4 was (S17, S18).
+- The kit's TM2.bR, as the sign-off's drc check runs it, marks nothing even for two 10 um
+  lines 3 um apart; the own deck stands in for it. The own deck repeats none of the kit's
+  other rules.
+- `tests/bad_inputs.sh` ran on S17's build at 790a2eb and caught 8 of 9: its new deck case
+  missed for a relative report path. With whole paths the case alone is caught; the whole
+  script was not run again.
+- `runs/signoff.csv` keeps S15's record of release 1.4, which S18 held S17's layout to;
+  S17's own figures (setup +0.371 ns, hold +0.071 ns) were not committed as a record.
+- After S17 and S18 the comments of the own deck and of the four sign-off configurations
+  were corrected; no rule, value or key changed, and no sign-off ran on the corrected files.
+- Four of the 272 spare tie nets have wiring above Metal2 in release 1.4 as S17 built it
+  (seven in S15's build, six in release 1.2), where signal nets needed their tracks, so a later metal-only change must cut them
   there. Release 1.2's held-wiring route rerouted 492 start signal nets in run S11 (no clock
   net); `runs/s9_clipped.rst`, `runs/s11_clean.rst` and `runs/s13_linkfix.rst` list them.
 - The bench's sweep of the long-burst case puts the end word on the write that a full FIFO
@@ -129,8 +157,8 @@ The five releases and their commands are below.
   of `eco/clipped.tcl` and the wire walk of `eco/clock_blockages.tcl`, and `eco/burstcap.mk`
   repeats the targets of `eco/linkfix.mk`. Those files are inputs of release 1.2's and
   1.3's stage hashes, so they were not changed to share code.
-- Release 1.4 was built in the working checkout on S13's releases 1.1 to 1.3 (run S15), not
-  from a clean clone.
+- Release 1.4 was built by S17 in a checkout laid anew at 790a2eb with an empty build
+  folder, not in a clone of the landed main.
 - In releases 1.3 and 1.4 the registers `ending` and `single` of `frame_rx` and the gates
   that only fed them stay in the layout with no functional load, in their scan chains.
 - Release 1.1 itself keeps the 15-load scan-enable net; its sign-off passed it.
@@ -141,7 +169,8 @@ The five releases and their commands are below.
   machine no longer holds; the ECO's picks, the island list and every root's clock arrival
   equal S9's to 1 ps.
 - CI checks release 1.4's patched sources and runs the frozen bench of releases 1.0 and
-  1.1 beside them. It took 18 min 57 s on a clean clone of c6cf0b2 beside the 7-thread release run S16, and 22 min 10 s on a clean clone of 009f8eb (release 1.3) with no other run on the machine. Timing-driven
+  1.1 beside them. It took 26 min 53 s on a clean clone of 790a2eb beside the 7-thread
+  base stages of S17, 18 min 57 s on a clean clone of c6cf0b2 beside the 7-thread release run S16, and 22 min 10 s on a clean clone of 009f8eb (release 1.3) with no other run on the machine. Timing-driven
   global placement of the 45,000-cell netlist takes most of it, and a faster placement
   would no longer be the one that the flow builds.
 - The die's Liberty model has no path from `clk` to the forwarded `tx_clk` and leaves out
@@ -171,26 +200,27 @@ goals of the specification's "Layout of release 1.4". To rebuild it in a fresh c
 
 `make burstcap` builds releases 1.1 to 1.3 first where their stages are not current (about
 2 h 50 min in run S13), then the patched synthesis and the ECO stages (about 30 min at 8
-threads in S15, 20 of them in the held-wiring route). The sign-off took 59 min with the
-views and the project's own scripts (S15). Figures in this table come from S15, whose
-release 1.4 stages ran at commit 44df653 (record committed as c6cf0b2); every limit of
-release 1.1's table holds as well.
+threads in S15, 20 of them in the held-wiring route); from an empty build folder the
+whole build took 2 h 57 min (S17). The sign-off took 52 min (S17, S18). Figures in this
+table come from the release run S18 at commit 790a2eb on S17's build, with the 5 um core
+ring, unless a row says otherwise; every limit of release 1.1's table holds as well.
 
 | target | required | measured | from |
 |---|---|---|---|
-| function | no burst loses its end word and a good frame after long bursts is received, `rx_clk` within 100 ppm; bench, coverage and mutants as for 1.0 | 12 of 12 runs (the errors run adds 20 bursts of 2,051 words, three of 65,536 words and three points of three 65,536-word bursts and a fourth ending on the write that release 1.3 loses, each then a good frame; it fails 4 checks on release 1.3's RTL), lines 100% and branches 98.7%, 28 of 30 and 17 of 20, gate simulation 24 of 24 | run S15 |
-| cells | 61 added, none removed, resized or moved | 61, 0, 0 and 0; 91 nets rerouted; frozen check 5 of 5 | run S15 |
-| spare islands | every logic cell within 150 um, mix of 12 | 68 islands, farthest cell 147.1 um, 3 spares in use | run S15, `eco/islands.py` |
-| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.301 ns | run S15 |
-| hold | met in every mode at every corner | met, WNS +0.062 ns (fast) | run S15 |
-| port-register skew | within 0.5 ns | 0.312 ns | run S15 |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock, reset and scan-enable nets | met (electrical 28 of 28), no net of a new cell and no changed net over fanout 8 | run S15 |
-| clock power | at most 14.10 mW | 13.849 mW | run S15 |
-| virus power | at most 127.9 mW | 125.50 mW | run S15 |
-| static IR drop | 2% per rail at 1.25 x | VDD 0.600%, VSS 0.549% | run S15 |
-| scan | 8 chains within 2% | 601 to 610 flops, shift simulation passes | run S15 |
-| DRC, LVS | clean | clean (kit main rules and density; LVS 27 of 27) | run S15 |
-| CI | about 20 minutes | 18 min 57 s on a clean clone of c6cf0b2 beside the 7-thread release run S16, all 8 checks passing | `.ci/run` at 8 threads, empty HOME |
+| function | no burst loses its end word and a good frame after long bursts is received, `rx_clk` within 100 ppm; bench, coverage and mutants as for 1.0 | 12 of 12 runs (the errors run fails 4 checks on release 1.3's RTL, run S15), lines 100% and branches 98.7%, 28 of 30 and 17 of 20, gate simulation 24 of 24 | run S18 |
+| cells | 61 added, none removed, resized or moved | 61, 0, 0 and 0; 94 nets rerouted; frozen check 5 of 5 | run S18 |
+| spare islands | every logic cell within 150 um, mix of 12 | 68 islands, farthest cell 147.1 um, 3 spares in use | run S17, `eco/islands.py` |
+| core clock, func | 100 MHz at slow_1p08V_125C | met, setup WNS +0.371 ns | run S18 |
+| hold | met in every mode at every corner | met, WNS +0.071 ns (fast) | run S18 |
+| port-register skew | within 0.5 ns | 0.303 ns | run S18 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock, reset and scan-enable nets | met (electrical 28 of 28), no changed net over fanout 8 | run S18 |
+| clock power | at most 14.10 mW | 13.865 mW | run S18 |
+| virus power | at most 127.9 mW | 125.53 mW | run S18 |
+| static IR drop | 2% per rail at 1.25 x | VDD 0.601%, VSS 0.549% | run S17 |
+| scan | 8 chains within 2% | 8 chains, shift simulation passes | run S17 |
+| DRC, LVS | clean | clean (kit deck with its recommended rules and density, own deck TM2.bR 0 markers; LVS 27 of 27) | run S18 |
+| core ring | TM2.bR: 5 um beside a TopMetal2 line wider than 5 um over more than 50 um | 5.00 um on the south and north sides | run S17, `scripts/ring_picture.py` |
+| CI | about 20 minutes | 26 min 53 s on a clean clone of 790a2eb beside the 7-thread base stages of S17, all 8 checks passing | `.ci/run` at 8 threads, empty HOME |
 
 ## Release 1.3
 
@@ -268,7 +298,9 @@ Release 1.1 is the design and flow of commit a123b1a, signed off by the release 
 (`runs/s8_release.rst`) with the record that S7 wrote (`runs/signoff.csv`, commit 3936beb).
 Its RTL, bench and constraints are release 1.0's, and its targets add the clock-power
 goals of the specification's "Clock tree" section. The commits after a123b1a change no
-file that the flow reads. To rebuild it in a fresh clone:
+file that the flow reads up to 790a2eb, which draws the core ring 5 um apart; the flow now
+builds release 1.1 with that ring, a layout that was not signed off. To rebuild it as
+signed off, check out a123b1a:
 
     make gds views THREADS=7
     make signoff THREADS=14
